@@ -1,0 +1,183 @@
+Integration
+===========
+
+dschubba-mig sits between the link layers of four hosts on the north side and
+the DRAM controllers on the south side of the expander. It needs one core
+clock, one APB clock, two resets, a fabric channel per host, and one memory
+port for the page copy and one for the remap table. The pins, formats and
+registers are given in the interface specification. These notes give what
+the chip must provide around the block and how firmware drives it.
+
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and enters at the southwest corner, where the chip's
+clock spine ends. Inside the block the insertion delay from the ``clk`` pin to
+any flop or macro is at most 600 ps, and the skew across the partitions and
+the top is at most 100 ps. ``pclk`` runs at 100 MHz and may have any phase and
+frequency relation to ``clk``, because every crossing goes through a
+synchronizer. In scan shift both clocks run at 100 MHz. Both clocks must run
+while their reset is asserted.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``prst_n`` the APB domain. Both are
+active low and may be asserted at any time without regard to the clock. Each
+must stay low for at least 16 cycles of its clock. Either may be asserted
+alone, and the interface specification gives what each does. ``test_mode``
+must be 0 in function mode.
+
+The neighbours on the host, fabric, copy and table ports must be reset by
+``rst_n`` together with the block. After a core reset no completion, read
+data or acknowledge may arrive for a request that was transferred before it,
+because the block cannot tell an old answer from a new one. The block does
+not accept host requests for at least 2,048 cycles after ``rst_n`` is
+released, while it clears its caches.
+
+
+Responders
+----------
+
+The memory behind the ``cp_`` and ``tbl_`` ports must meet these rules:
+
+* Read data and write acknowledges return in the order of the accepted
+  requests, one per request, at least one cycle after the request.
+* The read data and acknowledge inputs have no ready. The block takes them in
+  every cycle.
+* Table reads and writes are served in the order they were accepted across
+  the two table channels.
+* The table occupies 256 MB from the device page in ``TABLE_BASE``.
+
+The fabric must return exactly one completion for each fabric request, in any
+order, carrying the request's transaction id. The host must take its
+completions. A fabric or host that holds completions back stalls the drain of
+every move, because each move waits for the older requests of all four
+ports.
+
+
+Port budgets
+------------
+
+Every functional port is registered next to its pin inside the block. The
+budget is the share of the clock period that the neighbour may use, measured
+from the mean clock arrival at the block's port registers. It covers the
+neighbour's launch and wire up to an input pin, or the wire from an output pin
+to the neighbour's capture. The block is timed with a ``BUFx4_ASAP7_75t_R``
+driving each input and 4 fF on each output.
+
+==========================  ===========  ============================
+ports                       budget       neighbour
+==========================  ===========  ============================
+hreq<i>, hcpl<i>            400 ps       host link layer i
+freq<i>, fcpl<i>            550 ps       fabric channel i
+cp\_, tbl\_                 500 ps       DRAM controllers
+apb\_                       5 ns         APB requester, ``pclk``
+scan and test, in shift     4 ns         tester
+==========================  ===========  ============================
+
+
+Pin sides
+---------
+
+==========================================  ==================================
+pins                                        place
+==========================================  ==================================
+hreq<i>, hcpl<i>                            north, over partition i, 0 to 3
+                                            west to east
+freq<i>, fcpl<i>                            south, under partition i
+cp\_                                        south, southwest of the centre
+tbl\_                                       south, west of the centre
+clk, pclk, rst_n, prst_n, apb\_             southwest corner
+scan_en, test_mode, scan_in, scan_out       south, west half
+==========================================  ==================================
+
+Signals of the block route on M1 to M7. M8 and M9 carry power only, and the
+block's supply pins are on M9.
+
+
+Hand-off views
+--------------
+
+The Makefile builds these views from a clean checkout, for the top and for
+the partition, before and after the late change:
+
+=============  ==============================================================
+view           content
+=============  ==============================================================
+GDS            layout with the kit's cells and macros merged
+LEF            abstract with pins, obstructions and supply pins
+Liberty        timing model of the block at SS (0.63 V, 100 C) and FF
+               (0.77 V)
+netlist        routed Verilog netlist
+SPEF           extracted parasitics
+SDC            constraints, one file for function mode and one for scan shift
+=============  ==============================================================
+
+Timing of the top is reported flat across both levels with the parasitics of
+both, and the partition budgets are handed over with it. The Liberty models
+rest on the macros' typical view and their figures are estimates.
+
+
+Firmware
+--------
+
+Bring-up
+~~~~~~~~
+
+1. Release both resets and poll ``STATUS`` until ``CORE_READY`` = 1.
+2. Fill the remap table in device memory through the memory controller. The
+   block has no path for firmware to write the table.
+3. Write ``TABLE_BASE``, then ``CTRL`` with ``HOST_EN`` = 1 and ``IRQ_EN`` as
+   wanted.
+4. Poll ``STATUS`` until ``HOST_EN_ACTIVE`` = 1. The hosts can then send.
+
+``TABLE_BASE`` is changed only with ``HOST_EN`` = 0 and no move queued or
+running.
+
+Moving pages
+~~~~~~~~~~~~
+
+1. Write ``CMD_SRC``, ``CMD_DST`` and the ``CMD_HPN`` register of each host
+   in the move.
+2. Write the host mask to ``CMD_PUSH``. A push that ends with ``pslverr`` was
+   not queued. When the queue is full (``STATUS.CMDQ_FULL``), push again
+   later.
+3. Wait for the move on ``DONE_COUNT`` or on ``IRQ.DONE``. The interrupt is
+   cleared by writing 1 to ``IRQ.DONE``.
+
+Moves complete in the order pushed. The source and destination must differ,
+the destination must be mapped by no host, and the mask must name every host
+that maps the source. Up to 8 commands can be queued while moves run.
+
+After a core reset
+~~~~~~~~~~~~~~~~~~
+
+A core reset stops the hosts, abandons every queued or running move and
+clears ``DONE_COUNT``. An abandoned move may have written the table entries
+of some of its hosts and not the others. Firmware recovers as follows:
+
+1. Poll ``STATUS`` until ``CORE_READY`` = 1.
+2. If ``STATUS.ABANDONED`` = 1, read the table entries of every move that was
+   pushed and not yet seen complete. A move whose masked entries all hold its
+   destination has completed. For any other move, write every masked entry
+   back to its source with ``valid`` = 1, and push the move again if it is
+   still wanted.
+3. Write 1 to ``STATUS.ABANDONED`` to clear it.
+4. Write ``CTRL`` with ``HOST_EN`` = 1 and poll ``HOST_EN_ACTIVE``.
+
+The block copies ``TABLE_BASE`` to the core domain by itself after the reset,
+and its caches start empty. They fetch the repaired entries.
+
+After an APB reset
+~~~~~~~~~~~~~~~~~~
+
+An APB reset alone clears the registers and the command queue, while the
+hosts keep running on the core copies of ``CTRL`` and ``TABLE_BASE``. Moves
+that had been taken by the engine finish, uncounted, and ``CMD_PUSH`` is
+refused until they have. Firmware writes ``TABLE_BASE`` and then ``CTRL``
+with the values in use, since a write of either copies both. It then reads
+the table entries of the moves it had pushed to find which completed, and
+pushes the others again.
