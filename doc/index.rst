@@ -9,6 +9,7 @@ top.
    :maxdepth: 2
 
    specification
+   protocol_models
    interface
    integration
    design_review
