@@ -1,0 +1,3 @@
+include tools/tools.mk
+include flow/flow.mk
+-include model/model.mk

@@ -1,0 +1,32 @@
+source $::env(FLOW_DIR)/platform.tcl
+set level $::env(LEVEL)
+set results $::env(RESULTS_DIR)
+source $::env(FLOW_DIR)/$level/settings.tcl
+read_db $results/gplace.odb
+read_constraints $::env(SDC_FILE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# electrical repair and legal rows
+estimate_parasitics -placement
+repair_design
+detailed_placement
+file delete -force $results/place_placement.rpt
+check_placement -verbose -report_file_name $results/place_placement.rpt
+check_macros
+global_connect
+check_supplies
+check_constraints $results/place_check_setup.rpt
+
+# placed timing at the slow corner, with derates and uncertainty, clocks ideal
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $results/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $results/place_hold.rpt
+report_worst_slack -max -digits 2 > $results/place_slack.rpt
+report_tns -digits 2 >> $results/place_slack.rpt
+report_worst_slack -min -digits 2 >> $results/place_slack.rpt
+report_design_area
+report_cell_usage > $results/place_cells.rpt
+
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v

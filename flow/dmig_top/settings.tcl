@@ -1,0 +1,48 @@
+# floorplan
+set die_width 760.32
+set die_height 253.26
+set core_margin 1.08
+set site asap7sc7p5t
+set macro_halo 2.0
+set write_abstract 0
+set west_column 65.0
+set partition_pitch 174.528
+set l2_channel 22.0
+set buffer_channel 20.0
+set buffer_x 270.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# placement
+set place_density 0.60
+
+# scan chains per clock as {scan_in scan_out} pairs, the first eight through the partitions
+set scan_domains {
+  clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}
+       {scan_in[4] scan_out[4]} {scan_in[5] scan_out[5]} {scan_in[6] scan_out[6]} {scan_in[7] scan_out[7]}
+       {scan_in[8] scan_out[8]}}
+  pclk {{scan_in[9] scan_out[9]}}
+}
+set scan_band 2700
+
+# the top chain k enters u_port(k/2) on its scan_in[k%2], and the partition's own stitching
+# reports the length of that chain
+set block_chains {}
+set channel [open $::env(BLOCK_SCAN_REPORT)]
+foreach line [split [string trim [read $channel]] \n] {
+  dict set block_chains [lindex $line 0] [lindex $line 2]
+}
+close $channel
+set scan_blocks {}
+for {set k 0} {$k < 8} {incr k} {
+  set pin [expr {$k % 2}]
+  dict set scan_blocks "scan_in\[$k\]" [list u_port[expr {$k / 2}] "scan_in\[$pin\]" "scan_out\[$pin\]" [dict get $block_chains "scan_in\[$pin\]"]]
+}

@@ -1,0 +1,141 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+REMAP_WAYS ?=
+
+# kit
+KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LIB_FILES = $(foreach vt,LVT RVT SLVT,\
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# DFFHQx4 has no scan twin, and the xp cells crowd the pins
+# synthesis also keeps the scan flops back, which the layout takes in by swapping
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICGx*DC*
+DONT_USE = $(LAYOUT_DONT_USE) SDF*
+
+# levels
+PORT = $(BUILD)/dmig_port
+TOP = $(BUILD)/dmig_top
+COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
+PORT_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/port/*.sv))
+TOP_RTL = $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+PORT_MACROS = fakeram_256x64 fakeram7_256x34
+TOP_MACROS = fakeram_256x128 fakeram7_2048x39
+PORT_VIEWS = $(PORT)/place.lef $(PORT)/place_ss.lib
+
+FLOW_COMMON = flow/platform.tcl
+FLOW_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(PNR_THREADS) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIB_FILES="$(LIB_FILES)" DONT_USE="$(LAYOUT_DONT_USE)" \
+  BLOCK_SCAN_REPORT=$(PORT)/scan_chains.rpt SIGNOFF_MODE=func
+
+# content stamps
+# a stage reruns when the contents of its inputs or its settings change, whatever the file dates say
+FORCE:
+.PHONY: FORCE
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+$(PORT)/synth.inputs: $(PORT_RTL) constraints/dmig_port.sdc $(SYNTH_SCRIPT) FORCE
+	$(call content_stamp,$(SYNTH_VERSION) $(LIB_FILES) $(DONT_USE) ways=$(REMAP_WAYS))
+$(TOP)/synth.inputs: $(TOP_RTL) constraints/dmig_top.sdc $(SYNTH_SCRIPT) FORCE
+	$(call content_stamp,$(SYNTH_VERSION) $(LIB_FILES) $(DONT_USE))
+
+$(PORT)/synth.v: $(PORT)/synth.inputs
+	@echo "dmig_port: synthesis"
+	@SYNTH_TOP=dmig_port SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(foreach m,$(PORT_MACROS),$(KIT_LIBS)/$(m).lib)" \
+	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(foreach m,$(PORT_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="" \
+	SYNTH_PARAMETERS="$(if $(REMAP_WAYS),REMAP_WAYS=$(REMAP_WAYS))" \
+	SYNTH_FILES="$(PORT_RTL)" SYNTH_SDC=constraints/dmig_port.sdc SIGNOFF_MODE=func \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+$(TOP)/synth.v: $(TOP)/synth.inputs
+	@echo "dmig_top: synthesis"
+	@SYNTH_TOP=dmig_top SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(KIT_LIBS)/$(m).lib)" \
+	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="dmig_port" SYNTH_PARAMETERS="" \
+	SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/dmig_top.sdc SIGNOFF_MODE=func \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+# layout stages, one script and one database each
+# arguments: level, build folder, constraints, macro views (LEF, then Liberty), further inputs of the floorplan and of the chains
+define layout_stages
+$(2)/floorplan.inputs: $(2)/synth.v $(3) $(FLOW_COMMON) flow/floorplan.tcl $(foreach f,settings macros pins grid,flow/$(1)/$(f).tcl) $(6) FORCE
+	$$(call content_stamp,$(PNR_VERSION) $(LIB_FILES) $(LAYOUT_DONT_USE) $(4) $(5) $(PNR_THREADS))
+$(2)/scan.inputs: $(2)/floorplan.odb $(3) flow/scan_swap.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl FORCE
+	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
+$(2)/gplace.inputs: $(2)/scan.odb $(3) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/settings.tcl flow/$(1)/spares.tcl) $(7) FORCE
+	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
+$(2)/place.inputs: $(2)/gplace.odb $(3) flow/detail_place.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl FORCE
+	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
+
+$(2)/%.odb: $(2)/%.inputs
+	@echo "$(1): $$*"
+	@$(FLOW_ENV) LEVEL=$(1) RESULTS_DIR=$(2) SDC_FILE=$(3) MACRO_LEFS="$(4)" MACRO_LIBS="$(5)" \
+	$$(PNR) -log $(2)/$$*.log flow/$$(STAGE_SCRIPT_$$*).tcl > /dev/null || { tail -20 $(2)/$$*.log; exit 1; }
+endef
+
+STAGE_SCRIPT_floorplan = floorplan
+STAGE_SCRIPT_scan = scan_swap
+STAGE_SCRIPT_gplace = global_place
+STAGE_SCRIPT_place = detail_place
+
+PORT_MACRO_LEFS = $(foreach m,$(PORT_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+PORT_MACRO_LIBS = $(foreach m,$(PORT_MACROS),$(KIT_LIBS)/$(m).lib)
+TOP_MACRO_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PORT)/place.lef
+TOP_MACRO_LIBS = $(foreach m,$(TOP_MACROS),$(KIT_LIBS)/$(m).lib) $(PORT)/place_ss.lib
+
+$(eval $(call layout_stages,dmig_port,$(PORT),constraints/dmig_port.sdc,$(PORT_MACRO_LEFS),$(PORT_MACRO_LIBS),))
+$(eval $(call layout_stages,dmig_top,$(TOP),constraints/dmig_top.sdc,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(PORT_VIEWS),$(PORT)/scan_chains.rpt))
+
+# the placed partition's abstract and slow-corner model, which the top reads
+$(PORT)/views.inputs: $(PORT)/place.odb flow/views.tcl $(FLOW_COMMON) constraints/dmig_port.sdc FORCE
+	$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
+$(PORT_VIEWS) &: $(PORT)/views.inputs
+	@echo "dmig_port: views"
+	@$(FLOW_ENV) LEVEL=dmig_port RESULTS_DIR=$(PORT) SDC_FILE=constraints/dmig_port.sdc VIEW_STAGE=place \
+	MACRO_LEFS="$(PORT_MACRO_LEFS)" MACRO_LIBS="$(PORT_MACRO_LIBS)" $(PNR) -log $(PORT)/views.log flow/views.tcl > /dev/null || { tail -20 $(PORT)/views.log; exit 1; }
+
+# targets
+.PHONY: synth-port floorplan-port scan-port gplace-port place-port views-port
+.PHONY: synth-top floorplan-top scan-top gplace-top place-top flow-ci cell-counts
+synth-port: $(PORT)/synth.v
+floorplan-port: $(PORT)/floorplan.odb
+scan-port: $(PORT)/scan.odb
+gplace-port: $(PORT)/gplace.odb
+place-port: $(PORT)/place.odb
+views-port: $(PORT_VIEWS)
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+scan-top: $(TOP)/scan.odb
+gplace-top: $(TOP)/gplace.odb
+place-top: $(TOP)/place.odb
+
+# the continuous-integration part of the flow: the partition through global placement
+flow-ci: gplace-port
+
+# cell counts of a synthesized netlist: all cells, buffers, inverters, flops and macros
+COUNT_CELLS = awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[LRS]+ /{all++; if ($$1 ~ /^BUF/) buf++; else if ($$1 ~ /^INV/) inv++; if ($$1 ~ /^(DFF|SDF)/) flop++} /^ *fakeram/{macro++} END{printf "cells %d buffers %d inverters %d logic %d flops %d macros %d\n", all, buf, inv, all-buf, flop, macro}'
+
+cell-counts: $(PORT)/synth.v $(TOP)/synth.v
+	@for ways in 3 4 5; do \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD)/ways$$ways REMAP_WAYS=$$ways $(BUILD)/ways$$ways/dmig_port/synth.v >/dev/null || exit 1; \
+	  printf 'dmig_port REMAP_WAYS=%s: ' $$ways; $(COUNT_CELLS) $(BUILD)/ways$$ways/dmig_port/synth.v; \
+	done
+	@printf 'dmig_port: '; $(COUNT_CELLS) $(PORT)/synth.v
+	@printf 'dmig_top: '; $(COUNT_CELLS) $(TOP)/synth.v
