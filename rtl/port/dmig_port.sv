@@ -1,5 +1,5 @@
 module dmig_port #(
-  parameter int REMAP_WAYS = 4
+  parameter int REMAP_WAYS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
