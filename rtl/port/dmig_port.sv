@@ -363,14 +363,14 @@ module dmig_port #(
   end
 
   // request pipeline, fence compare and epoch at stage 0
-  logic [3:0]  stage_valid;
-  logic [3:0]  stage_probe;
-  logic [3:0]  stage_replay;
-  logic [3:0]  stage_slot;
-  logic [3:0]  stage_entry [4];
-  logic [79:0] stage_header [4];
-  logic [1:0]  stage_epoch [4];
-  logic [1:0]  stage_fence [4];
+  logic [2:0]  stage_valid;
+  logic [2:0]  stage_probe;
+  logic [2:0]  stage_replay;
+  logic [2:0]  stage_slot;
+  logic [3:0]  stage_entry [3];
+  logic [79:0] stage_header [3];
+  logic [1:0]  stage_epoch [3];
+  logic [1:0]  stage_fence [3];
   logic [1:0]  epoch;
   logic        take_host;
   logic        take_replay;
@@ -400,7 +400,7 @@ module dmig_port #(
     if (!reset_n)
       stage_valid <= '0;
     else
-      stage_valid <= {stage_valid[2:0], take_host || take_replay || plan_probe};
+      stage_valid <= {stage_valid[1:0], take_host || take_replay || plan_probe};
   end
 
   always_ff @(posedge clk) begin
@@ -411,7 +411,7 @@ module dmig_port #(
     stage_header[0] <= entry_header;
     stage_epoch[0]  <= epoch;
     stage_fence[0]  <= entry_fence;
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 3; stage++) begin
       stage_probe[stage]  <= stage_probe[stage - 1];
       stage_replay[stage] <= stage_replay[stage - 1];
       stage_slot[stage]   <= stage_slot[stage - 1];
@@ -422,7 +422,7 @@ module dmig_port #(
     end
   end
 
-  // remap cache, read at stage 1, corrected at stage 3
+  // remap cache, read at stage 1, corrected into stage 2
   logic [38:0]     way_entry [WAYS];
   logic [WAYS-1:0] way_corrected;
   logic [WAYS-1:0] way_uncorrectable;
@@ -468,7 +468,7 @@ module dmig_port #(
   ) u_way_select (
     .entry         (way_entry),
     .uncorrectable (way_uncorrectable),
-    .tag           (stage_header[3][35:20]),
+    .tag           (stage_header[2][35:20]),
     .victim        (victim_next),
     .hit           (lookup_hit),
     .dpn           (lookup_dpn),
@@ -476,8 +476,8 @@ module dmig_port #(
     .place_victim  (lookup_victim)
   );
 
-  assign decide_request = stage_valid[3] && !stage_probe[3];
-  assign decide_fenced  = stage_fence[3] != 2'b00;
+  assign decide_request = stage_valid[2] && !stage_probe[2];
+  assign decide_fenced  = stage_fence[2] != 2'b00;
   assign decide_out     = decide_request && lookup_hit && !decide_fenced && !query_blocked;
 
   logic        result_valid;
@@ -505,7 +505,7 @@ module dmig_port #(
       result_park  <= 1'b0;
       result_miss  <= 1'b0;
     end else begin
-      result_valid <= stage_valid[3];
+      result_valid <= stage_valid[2];
       result_out   <= decide_out;
       result_park  <= decide_request && !decide_out;
       result_miss  <= decide_request && !lookup_hit && !decide_fenced && !query_blocked;
@@ -513,19 +513,19 @@ module dmig_port #(
   end
 
   always_ff @(posedge clk) begin
-    result_probe         <= stage_probe[3];
-    result_replay        <= stage_replay[3];
-    result_slot          <= stage_slot[3];
-    result_entry         <= stage_entry[3];
-    result_header        <= stage_header[3];
-    result_epoch         <= stage_epoch[3];
-    result_fence         <= stage_fence[3] & ~release_mask;
+    result_probe         <= stage_probe[2];
+    result_replay        <= stage_replay[2];
+    result_slot          <= stage_slot[2];
+    result_entry         <= stage_entry[2];
+    result_header        <= stage_header[2];
+    result_epoch         <= stage_epoch[2];
+    result_fence         <= stage_fence[2] & ~release_mask;
     result_dpn           <= lookup_dpn;
     result_way           <= lookup_way;
     result_victim        <= lookup_victim;
     result_row           <= query_row;
-    result_corrected     <= stage_valid[3] && (way_corrected != '0);
-    result_uncorrectable <= stage_valid[3] && (way_uncorrectable != '0);
+    result_corrected     <= stage_valid[2] && (way_corrected != '0);
+    result_uncorrectable <= stage_valid[2] && (way_uncorrectable != '0);
   end
 
   assign lookup_out        = result_valid && result_out;
@@ -556,9 +556,9 @@ module dmig_port #(
     .clk               (clk),
     .rst_n             (reset_n),
     .scan_en           (scan_en),
-    .query_replay      (stage_replay[3]),
-    .query_entry       (stage_entry[3]),
-    .query_hpn         (stage_header[3][35:12]),
+    .query_replay      (stage_replay[2]),
+    .query_entry       (stage_entry[2]),
+    .query_hpn         (stage_header[2][35:12]),
     .query_blocked     (query_blocked),
     .query_row         (query_row),
     .park_valid        (lookup_park),

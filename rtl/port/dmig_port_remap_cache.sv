@@ -55,7 +55,6 @@ module dmig_port_remap_cache #(
 
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     logic [63:0] read_data;
-    logic [45:0] read_word;
     logic [38:0] decoded;
     logic        decoded_corrected;
     logic        decoded_uncorrectable;
@@ -69,12 +68,8 @@ module dmig_port_remap_cache #(
       .read_data  (read_data)
     );
 
-    // read data register
-    always_ff @(posedge clk)
-      read_word <= read_data[45:0];
-
     dmig_port_ecc_decode u_decode (
-      .codeword      (read_word),
+      .codeword      (read_data[45:0]),
       .data          (decoded),
       .corrected     (decoded_corrected),
       .uncorrectable (decoded_uncorrectable)

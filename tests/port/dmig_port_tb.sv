@@ -605,8 +605,8 @@ module dmig_port_tb #(
     send(24'h100000);
     wait_idle(100);
     $display("hit latency, host transfer edge to freq_valid sampled: %0d edges", hit_latency[0]);
-    if (hit_latency[0] != 7)
-      fail("hit latency is not 7 edges");
+    if (hit_latency[0] != 6)
+      fail("hit latency is not 6 edges");
 
     // back-to-back hits with completions sharing the tag record
     start = cycle;
