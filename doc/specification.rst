@@ -313,10 +313,13 @@ ev_uncorrectable   out  1      uncorrectable ECC error, one-cycle pulse
 ev_miss            out  1      miss request sent, one-cycle pulse
 =================  ===  =====  =====================================================
 
-The top's fabric FIFO for each port holds 4 entries and the port starts with 4
-credits after reset. The top starts with 4 completion credits and forwards a
-completion only while it has one, which keeps the port's completion buffer
-from overflowing. The top's miss FIFO holds 16 entries per port, which covers
+The top's fabric FIFO for each port holds 8 entries and the port starts with 8
+credits after reset. The top starts with 8 completion credits and forwards a
+completion only while it has one, which keeps the port's 8-entry completion
+buffer from overflowing. A credit takes about five cycles from use to return
+(the two boundary registers, the pin register and the credit register on each
+side), so 8 credits are needed to sustain one transfer per cycle in each
+direction. With 4, the sustained rate fell to 0.83 requests per cycle. The top's miss FIFO holds 16 entries per port, which covers
 the 16 misses a port can have outstanding, so misses need no credit. Fills
 have no back-pressure. The port sends ``commit_done`` for every commit, also
 with ``commit_en`` = 0, and the four pulses arrive together.

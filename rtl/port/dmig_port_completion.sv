@@ -24,10 +24,10 @@ module dmig_port_completion (
 );
 
   // completion buffer
-  logic [17:0] buffer [4];
-  logic [1:0]  buffer_write;
-  logic [1:0]  buffer_read;
-  logic [2:0]  buffer_count;
+  logic [17:0] buffer [8];
+  logic [2:0]  buffer_write;
+  logic [2:0]  buffer_read;
+  logic [3:0]  buffer_count;
   logic [17:0] buffer_head;
   logic [7:0]  head_id;
 
@@ -61,7 +61,7 @@ module dmig_port_completion (
 
   // every completion in the pipe has a queue place kept for it
   assign reserve_room = (3'(host_count) + 3'(access_valid) + 3'(record_valid)) < 3'd4;
-  assign fabric_pop   = reserve_room && (buffer_count != 3'd0);
+  assign fabric_pop   = reserve_room && (buffer_count != 4'd0);
   assign error_take   = reserve_room && !fabric_pop && error_valid;
   assign id_returned  = fabric_pop;
 
@@ -103,10 +103,10 @@ module dmig_port_completion (
       hcpl_valid   <= 1'b0;
     end else begin
       if (fcpl_valid)
-        buffer_write <= buffer_write + 2'd1;
+        buffer_write <= buffer_write + 3'd1;
       if (fabric_pop)
-        buffer_read <= buffer_read + 2'd1;
-      buffer_count <= buffer_count + 3'(fcpl_valid) - 3'(fabric_pop);
+        buffer_read <= buffer_read + 3'd1;
+      buffer_count <= buffer_count + 4'(fcpl_valid) - 4'(fabric_pop);
       fcpl_credit  <= fabric_pop;
       access_valid <= fabric_pop || error_take;
       record_valid <= access_valid;

@@ -13,20 +13,20 @@ module dmig_port_output_queue (
 );
 
   localparam int DEPTH   = 8;
-  localparam int CREDITS = 4;
+  localparam int CREDITS = 8;
 
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [3:0] count;
-  logic [2:0] credits;
+  logic [3:0] credits;
   logic       send_queued;
   logic       send_direct;
   logic       push_queued;
   logic [79:0] head;
   logic [79:0] stored [DEPTH];
 
-  assign send_queued = (credits != 3'd0) && (count != 4'd0);
-  assign send_direct = (credits != 3'd0) && (count == 4'd0) && push_valid;
+  assign send_queued = (credits != 4'd0) && (count != 4'd0);
+  assign send_direct = (credits != 4'd0) && (count == 4'd0) && push_valid;
   assign push_queued = push_valid && !send_direct;
   assign sent        = send_queued || send_direct;
   assign head        = stored[read_pointer];
@@ -36,7 +36,7 @@ module dmig_port_output_queue (
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
-      credits       <= 3'(CREDITS);
+      credits       <= 4'(CREDITS);
       freq_valid    <= 1'b0;
     end else begin
       if (push_queued)
@@ -44,7 +44,7 @@ module dmig_port_output_queue (
       if (send_queued)
         read_pointer <= read_pointer + 3'd1;
       count      <= count + 4'(push_queued) - 4'(send_queued);
-      credits    <= credits + 3'(freq_credit) - 3'(sent);
+      credits    <= credits + 4'(freq_credit) - 4'(sent);
       freq_valid <= sent;
     end
   end

@@ -1,6 +1,6 @@
 module dmig_fcpl_stage #(
-  parameter int DEPTH = 4,
-  parameter int CREDITS = 4
+  parameter int DEPTH = 8,
+  parameter int CREDITS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,4 +1,6 @@
-module dmig_freq_stage (
+module dmig_freq_stage #(
+  parameter int DEPTH = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -16,7 +18,7 @@ module dmig_freq_stage (
   logic        push;
   logic        queue_empty;
   logic [79:0] queue_head;
-  logic [2:0]  queue_count;
+  logic [$clog2(DEPTH+1)-1:0] queue_count;
 
   // the pin register reloads in the cycle its entry leaves. An empty queue lets the
   // port's entry straight into the pin register, which keeps a hit at seven cycles.
@@ -27,7 +29,7 @@ module dmig_freq_stage (
 
   dmig_gated_fifo #(
     .WIDTH (80),
-    .DEPTH (4)
+    .DEPTH (DEPTH)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -61,6 +63,6 @@ module dmig_freq_stage (
       port_credit <= take_queued || bypass;
   end
 
-  credit_respected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (queue_count != 3'd4) || take_queued);
+  credit_respected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (queue_count != ($clog2(DEPTH+1))'(DEPTH)) || take_queued);
 
 endmodule
