@@ -184,7 +184,7 @@ module dmig_port_tb #(
   } completion_record;
   completion_record pending_completions [$];
   int          outstanding_ids [logic [7:0]];
-  int          fcpl_credits = 4;
+  int          fcpl_credits = 8;
   int          hit_latency [$];
   logic [21:0] expected_new_dpn [logic [23:0]];
   int          fence_edge [logic [23:0]];
@@ -226,7 +226,7 @@ module dmig_port_tb #(
       requests[tag].dpn       = freq_hdr[33:12];
       requests[tag].id        = id;
       hit_latency.push_back(cycle - requests[tag].accepted);
-      if (fabric_fifo.size() >= 4)
+      if (fabric_fifo.size() >= 8)
         fail("fabric request without a credit");
       fabric_fifo.push_back(id);
     end
@@ -380,7 +380,7 @@ module dmig_port_tb #(
         fail("output queue overflow");
       if (dut.u_completion.host_push && (dut.u_completion.host_count == 3'd4) && !dut.u_completion.host_pop)
         fail("host completion queue overflow");
-      if (fcpl_valid && (dut.u_completion.buffer_count == 3'd4))
+      if (fcpl_valid && (dut.u_completion.buffer_count == 4'd8))
         fail("completion buffer overflow");
       for (int epoch = 0; epoch < 4; epoch++)
         if (dut.u_epoch.in_flight[epoch] > 9'd300)
@@ -440,7 +440,7 @@ module dmig_port_tb #(
         most_parked = $countones(dut.u_hold_queue.valid);
       if (int'(dut.u_output_queue.count) > most_queued)
         most_queued = int'(dut.u_output_queue.count);
-      if (dut.u_output_queue.credits == 3'd0)
+      if (dut.u_output_queue.credits == 4'd0)
         no_credit_cycles++;
       if (hcpl_valid && !hcpl_ready)
         host_stall_cycles++;
@@ -470,7 +470,7 @@ module dmig_port_tb #(
     outstanding_ids.delete();
     miss_queue.delete();
     outstanding_miss.delete();
-    fcpl_credits = 4;
+    fcpl_credits = 8;
     for (int tag = 0; tag < 1024; tag++)
       requests[tag].active = 1'b0;
     accepted_count  = 0;

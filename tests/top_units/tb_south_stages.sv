@@ -94,11 +94,11 @@ module tb_south_stages;
 
   always @(posedge clk) begin
     if (!rst_n)
-      freq_credits = 4;
+      freq_credits = 8;
     else if (port_freq_credit)
       freq_credits++;
-    if (freq_credits > 4)
-      fail("request credits above four");
+    if (freq_credits > 8)
+      fail("request credits above eight");
   end
 
   always @(negedge clk) begin
@@ -159,7 +159,7 @@ module tb_south_stages;
     end
   end
 
-  // partition side of the completion stage: a buffer of four, one credit per pop
+  // partition side of the completion stage: a buffer of eight, one credit per pop
   logic [19:0] port_buffer [$];
   int          pop_stall = 0;
   logic        credit_flop;
@@ -179,7 +179,7 @@ module tb_south_stages;
       end
       if (port_fcpl_valid)
         port_buffer.push_back(port_fcpl_hdr);
-      if (port_buffer.size() > 4)
+      if (port_buffer.size() > 8)
         fail("completion buffer overrun");
     end
   end
@@ -189,10 +189,20 @@ module tb_south_stages;
   // hit latency: with the queue empty the pin shows the entry one edge later
   int bypass_checked = 0;
 
+  // the condition is taken between the edges, where no flop is changing
+  bit          bypass_expected;
+  logic [79:0] bypass_hdr;
+
+  always @(negedge clk) begin
+    #0.3;
+    bypass_expected = rst_n && !stalls && port_freq_valid && u_freq_stage.queue_empty && freq_ready;
+    bypass_hdr = port_freq_hdr;
+  end
+
   always @(posedge clk) begin
-    if (rst_n && !stalls && port_freq_valid && u_freq_stage.queue_empty && freq_ready) begin
+    if (bypass_expected) begin
       #0.1;
-      if (!freq_valid || freq_hdr !== port_freq_hdr)
+      if (!freq_valid || freq_hdr !== bypass_hdr)
         fail("request did not reach the pin on the next edge");
       bypass_checked++;
     end
@@ -293,7 +303,7 @@ module tb_south_stages;
       fail($sformatf("requests sent %0d, received %0d", freq_sent, freq_received));
     if (fcpl_received != fcpl_sent)
       fail($sformatf("completions sent %0d, received %0d", fcpl_sent, fcpl_received));
-    if (freq_credits != 4 || u_fcpl_stage.credits != 3'd4)
+    if (freq_credits != 8 || u_fcpl_stage.credits != 4'd8)
       fail($sformatf("credits after the drain: requests %0d, completions %0d", freq_credits, u_fcpl_stage.credits));
     if (freq_received < 100 || fcpl_received < 100)
       fail("traffic stopped early");
