@@ -1,3 +1,5 @@
 include tools/tools.mk
 include flow/flow.mk
+include tools/equiv.mk
+include ci.mk
 -include model/model.mk
