@@ -1,0 +1,1589 @@
+`timescale 1ns/1ps
+
+module dmig_tb;
+
+  import dmig_tb_env::*;
+  import dmig_device_memory::*;
+  import dmig_ref_model::*;
+
+  localparam bit [11:0] CTRL = 12'h000;
+  localparam bit [11:0] STATUS = 12'h004;
+  localparam bit [11:0] TABLE_BASE = 12'h008;
+  localparam bit [11:0] CMD_SRC = 12'h00c;
+  localparam bit [11:0] CMD_DST = 12'h010;
+  localparam bit [11:0] CMD_HPN0 = 12'h014;
+  localparam bit [11:0] CMD_PUSH = 12'h024;
+  localparam bit [11:0] DONE_COUNT = 12'h028;
+  localparam bit [11:0] IRQ = 12'h02c;
+  localparam bit [11:0] PORT0_ECC = 12'h030;
+  localparam bit [11:0] PORT0_MISS = 12'h040;
+  localparam bit [11:0] L2_PARITY = 12'h050;
+
+  localparam bit [21:0] TABLE_PAGE = 22'h300000;
+
+  // expect_error values of the register tasks
+  localparam int NO_ERROR = 0;
+  localparam int ERROR = 1;
+  localparam int EITHER = 2;
+
+  // clocks and resets
+
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic prst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // pins
+
+  logic        hreq_valid [4];
+  logic        hreq_ready [4];
+  logic [79:0] hreq_hdr [4];
+  logic        hcpl_valid [4];
+  logic        hcpl_ready [4];
+  logic [19:0] hcpl_hdr [4];
+  logic        freq_valid [4];
+  logic        freq_ready [4];
+  logic [79:0] freq_hdr [4];
+  logic        fcpl_valid [4];
+  logic        fcpl_ready [4];
+  logic [19:0] fcpl_hdr [4];
+
+  logic         cp_rd_valid;
+  logic         cp_rd_ready;
+  logic [29:0]  cp_rd_addr;
+  logic         cp_rdata_valid;
+  logic [127:0] cp_rdata;
+  logic         cp_wr_valid;
+  logic         cp_wr_ready;
+  logic [29:0]  cp_wr_addr;
+  logic [127:0] cp_wr_data;
+  logic         cp_wack_valid;
+  logic         tbl_rd_valid;
+  logic         tbl_rd_ready;
+  logic [29:0]  tbl_rd_addr;
+  logic         tbl_rdata_valid;
+  logic [127:0] tbl_rdata;
+  logic         tbl_wr_valid;
+  logic         tbl_wr_ready;
+  logic [29:0]  tbl_wr_addr;
+  logic [127:0] tbl_wr_data;
+  logic [3:0]   tbl_wr_strb;
+  logic         tbl_wack_valid;
+
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+
+  logic       scan_en = 1'b0;
+  logic       test_mode = 1'b0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  dmig_top dut (
+    .clk             (clk),
+    .pclk            (pclk),
+    .rst_n           (rst_n),
+    .prst_n          (prst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .hreq0_valid     (hreq_valid[0]),
+    .hreq0_ready     (hreq_ready[0]),
+    .hreq0_hdr       (hreq_hdr[0]),
+    .hcpl0_valid     (hcpl_valid[0]),
+    .hcpl0_ready     (hcpl_ready[0]),
+    .hcpl0_hdr       (hcpl_hdr[0]),
+    .freq0_valid     (freq_valid[0]),
+    .freq0_ready     (freq_ready[0]),
+    .freq0_hdr       (freq_hdr[0]),
+    .fcpl0_valid     (fcpl_valid[0]),
+    .fcpl0_ready     (fcpl_ready[0]),
+    .fcpl0_hdr       (fcpl_hdr[0]),
+    .hreq1_valid     (hreq_valid[1]),
+    .hreq1_ready     (hreq_ready[1]),
+    .hreq1_hdr       (hreq_hdr[1]),
+    .hcpl1_valid     (hcpl_valid[1]),
+    .hcpl1_ready     (hcpl_ready[1]),
+    .hcpl1_hdr       (hcpl_hdr[1]),
+    .freq1_valid     (freq_valid[1]),
+    .freq1_ready     (freq_ready[1]),
+    .freq1_hdr       (freq_hdr[1]),
+    .fcpl1_valid     (fcpl_valid[1]),
+    .fcpl1_ready     (fcpl_ready[1]),
+    .fcpl1_hdr       (fcpl_hdr[1]),
+    .hreq2_valid     (hreq_valid[2]),
+    .hreq2_ready     (hreq_ready[2]),
+    .hreq2_hdr       (hreq_hdr[2]),
+    .hcpl2_valid     (hcpl_valid[2]),
+    .hcpl2_ready     (hcpl_ready[2]),
+    .hcpl2_hdr       (hcpl_hdr[2]),
+    .freq2_valid     (freq_valid[2]),
+    .freq2_ready     (freq_ready[2]),
+    .freq2_hdr       (freq_hdr[2]),
+    .fcpl2_valid     (fcpl_valid[2]),
+    .fcpl2_ready     (fcpl_ready[2]),
+    .fcpl2_hdr       (fcpl_hdr[2]),
+    .hreq3_valid     (hreq_valid[3]),
+    .hreq3_ready     (hreq_ready[3]),
+    .hreq3_hdr       (hreq_hdr[3]),
+    .hcpl3_valid     (hcpl_valid[3]),
+    .hcpl3_ready     (hcpl_ready[3]),
+    .hcpl3_hdr       (hcpl_hdr[3]),
+    .freq3_valid     (freq_valid[3]),
+    .freq3_ready     (freq_ready[3]),
+    .freq3_hdr       (freq_hdr[3]),
+    .fcpl3_valid     (fcpl_valid[3]),
+    .fcpl3_ready     (fcpl_ready[3]),
+    .fcpl3_hdr       (fcpl_hdr[3]),
+    .cp_rd_valid     (cp_rd_valid),
+    .cp_rd_ready     (cp_rd_ready),
+    .cp_rd_addr      (cp_rd_addr),
+    .cp_rdata_valid  (cp_rdata_valid),
+    .cp_rdata        (cp_rdata),
+    .cp_wr_valid     (cp_wr_valid),
+    .cp_wr_ready     (cp_wr_ready),
+    .cp_wr_addr      (cp_wr_addr),
+    .cp_wr_data      (cp_wr_data),
+    .cp_wack_valid   (cp_wack_valid),
+    .tbl_rd_valid    (tbl_rd_valid),
+    .tbl_rd_ready    (tbl_rd_ready),
+    .tbl_rd_addr     (tbl_rd_addr),
+    .tbl_rdata_valid (tbl_rdata_valid),
+    .tbl_rdata       (tbl_rdata),
+    .tbl_wr_valid    (tbl_wr_valid),
+    .tbl_wr_ready    (tbl_wr_ready),
+    .tbl_wr_addr     (tbl_wr_addr),
+    .tbl_wr_data     (tbl_wr_data),
+    .tbl_wr_strb     (tbl_wr_strb),
+    .tbl_wack_valid  (tbl_wack_valid),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .apb_irq         (apb_irq)
+  );
+
+  // environment
+
+  for (genvar port = 0; port < 4; port++) begin : gen_port
+    dmig_host_agent #(.PORT(port)) u_host (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .hreq_valid (hreq_valid[port]),
+      .hreq_ready (hreq_ready[port]),
+      .hreq_hdr   (hreq_hdr[port]),
+      .hcpl_valid (hcpl_valid[port]),
+      .hcpl_ready (hcpl_ready[port]),
+      .hcpl_hdr   (hcpl_hdr[port])
+    );
+
+    dmig_fabric_responder #(.PORT(port)) u_fabric (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .freq_valid (freq_valid[port]),
+      .freq_ready (freq_ready[port]),
+      .freq_hdr   (freq_hdr[port]),
+      .fcpl_valid (fcpl_valid[port]),
+      .fcpl_ready (fcpl_ready[port]),
+      .fcpl_hdr   (fcpl_hdr[port])
+    );
+  end
+
+  dmig_memory_responder u_memory (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cp_rd_valid     (cp_rd_valid),
+    .cp_rd_ready     (cp_rd_ready),
+    .cp_rd_addr      (cp_rd_addr),
+    .cp_rdata_valid  (cp_rdata_valid),
+    .cp_rdata        (cp_rdata),
+    .cp_wr_valid     (cp_wr_valid),
+    .cp_wr_ready     (cp_wr_ready),
+    .cp_wr_addr      (cp_wr_addr),
+    .cp_wr_data      (cp_wr_data),
+    .cp_wack_valid   (cp_wack_valid),
+    .tbl_rd_valid    (tbl_rd_valid),
+    .tbl_rd_ready    (tbl_rd_ready),
+    .tbl_rd_addr     (tbl_rd_addr),
+    .tbl_rdata_valid (tbl_rdata_valid),
+    .tbl_rdata       (tbl_rdata),
+    .tbl_wr_valid    (tbl_wr_valid),
+    .tbl_wr_ready    (tbl_wr_ready),
+    .tbl_wr_addr     (tbl_wr_addr),
+    .tbl_wr_data     (tbl_wr_data),
+    .tbl_wr_strb     (tbl_wr_strb),
+    .tbl_wack_valid  (tbl_wack_valid)
+  );
+
+  // monitor
+
+  bit freq_holding [4] = '{default: 0};
+  bit [79:0] freq_held [4];
+  bit hcpl_holding [4] = '{default: 0};
+  bit [19:0] hcpl_held [4];
+  bit cp_rd_holding = 0;
+  bit [29:0] cp_rd_held;
+  bit cp_wr_holding = 0;
+  bit [157:0] cp_wr_held;
+  bit tbl_rd_holding = 0;
+  bit [29:0] tbl_rd_held;
+  bit tbl_wr_holding = 0;
+  bit [161:0] tbl_wr_held;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int port = 0; port < 4; port++) begin
+        freq_holding[port] = 0;
+        hcpl_holding[port] = 0;
+      end
+      cp_rd_holding = 0;
+      cp_wr_holding = 0;
+      tbl_rd_holding = 0;
+      tbl_wr_holding = 0;
+    end else begin
+      for (int port = 0; port < 4; port++)
+        model::sample_pins(port, hreq_ready[port], freq_valid[port], freq_ready[port]);
+
+      for (int port = 0; port < 4; port++)
+        if (hreq_valid[port] && hreq_ready[port])
+          model::host_accept(port, hreq_hdr[port]);
+
+      for (int port = 0; port < 4; port++) begin
+        if (freq_holding[port] && (!freq_valid[port] || freq_hdr[port] != freq_held[port]))
+          report_error($sformatf("freq%0d dropped or changed while waiting for ready", port));
+        if (freq_valid[port] && !freq_holding[port])
+          model::fabric_seen(port, freq_hdr[port]);
+        if (freq_valid[port] && freq_ready[port])
+          model::fabric_request(port, freq_hdr[port]);
+        freq_holding[port] = freq_valid[port] && !freq_ready[port];
+        freq_held[port] = freq_hdr[port];
+      end
+
+      for (int port = 0; port < 4; port++) begin
+        if (hcpl_holding[port] && (!hcpl_valid[port] || hcpl_hdr[port] != hcpl_held[port]))
+          report_error($sformatf("hcpl%0d dropped or changed while waiting for ready", port));
+        if (hcpl_valid[port] && hcpl_ready[port])
+          model::host_completion(port, hcpl_hdr[port]);
+        hcpl_holding[port] = hcpl_valid[port] && !hcpl_ready[port];
+        hcpl_held[port] = hcpl_hdr[port];
+      end
+
+      if (cp_rd_holding && (!cp_rd_valid || cp_rd_addr != cp_rd_held))
+        report_error("cp_rd dropped or changed while waiting for ready");
+      if (cp_wr_holding && (!cp_wr_valid || {cp_wr_addr, cp_wr_data} != cp_wr_held))
+        report_error("cp_wr dropped or changed while waiting for ready");
+      if (tbl_rd_holding && (!tbl_rd_valid || tbl_rd_addr != tbl_rd_held))
+        report_error("tbl_rd dropped or changed while waiting for ready");
+      if (tbl_wr_holding && (!tbl_wr_valid || {tbl_wr_addr, tbl_wr_data, tbl_wr_strb} != tbl_wr_held))
+        report_error("tbl_wr dropped or changed while waiting for ready");
+      cp_rd_holding = cp_rd_valid && !cp_rd_ready;
+      cp_rd_held = cp_rd_addr;
+      cp_wr_holding = cp_wr_valid && !cp_wr_ready;
+      cp_wr_held = {cp_wr_addr, cp_wr_data};
+      tbl_rd_holding = tbl_rd_valid && !tbl_rd_ready;
+      tbl_rd_held = tbl_rd_addr;
+      tbl_wr_holding = tbl_wr_valid && !tbl_wr_ready;
+      tbl_wr_held = {tbl_wr_addr, tbl_wr_data, tbl_wr_strb};
+
+      // requests before answers, so that an answer never excuses a request
+      // taken at the same edge
+      if (cp_rd_valid && cp_rd_ready)
+        model::copy_read(cp_rd_addr);
+      if (cp_wr_valid && cp_wr_ready)
+        model::copy_write(cp_wr_addr, cp_wr_data);
+      if (tbl_rd_valid && tbl_rd_ready)
+        model::table_read(tbl_rd_addr);
+      if (tbl_wr_valid && tbl_wr_ready)
+        model::table_write(tbl_wr_addr, tbl_wr_data, tbl_wr_strb);
+      if (cp_rdata_valid)
+        model::copy_read_data(cp_rdata);
+      if (tbl_rdata_valid)
+        table_answers++;
+      if (cp_wack_valid)
+        model::copy_write_ack();
+      if (tbl_wack_valid)
+        model::table_write_ack();
+
+      for (int port = 0; port < 4; port++)
+        if (fcpl_valid[port] && fcpl_ready[port])
+          model::fabric_completion(port, fcpl_hdr[port]);
+    end
+  end
+
+  // reset rules
+
+  longint core_reset_fall = 0;
+  longint core_reset_rise = -1;
+  bit host_enable_written = 0;
+  int pclk_edges_in_reset = 0;
+
+  always @(posedge clk) begin
+    bit quiet;
+    quiet = (!rst_n && cycle >= core_reset_fall + 8) || (rst_n && core_reset_rise >= 0 && cycle < core_reset_rise + 2048);
+    if (quiet) begin
+      for (int port = 0; port < 4; port++)
+        if (hreq_ready[port] || fcpl_ready[port] || freq_valid[port] || hcpl_valid[port])
+          report_error($sformatf("port %0d not quiet in core reset or sweep (hreq_ready %b fcpl_ready %b freq_valid %b hcpl_valid %b)",
+                                 port, hreq_ready[port], fcpl_ready[port], freq_valid[port], hcpl_valid[port]));
+      if (cp_rd_valid || cp_wr_valid || tbl_rd_valid || tbl_wr_valid)
+        report_error("copy or table request during core reset or sweep");
+    end
+    if (!host_enable_written && (rst_n || cycle >= core_reset_fall + 8))
+      for (int port = 0; port < 4; port++)
+        if (hreq_ready[port])
+          report_error($sformatf("hreq%0d_ready is 1 before firmware set HOST_EN after the core reset", port));
+  end
+
+  always @(posedge pclk) begin
+    if (!prst_n) begin
+      pclk_edges_in_reset++;
+      if (pclk_edges_in_reset > 8 && (apb_pready || apb_irq))
+        report_error("apb_pready or apb_irq is 1 during an APB reset");
+    end else begin
+      pclk_edges_in_reset = 0;
+    end
+  end
+
+  // unknown control outputs, seen only by a four-state simulator
+  always @(posedge clk) begin
+    if (cycle >= 8) begin
+      for (int port = 0; port < 4; port++)
+        if ($isunknown({hreq_ready[port], hcpl_valid[port], freq_valid[port], fcpl_ready[port]}))
+          report_error($sformatf("port %0d control output unknown", port));
+      if ($isunknown({cp_rd_valid, cp_wr_valid, tbl_rd_valid, tbl_wr_valid}))
+        report_error("copy or table control output unknown");
+    end
+  end
+
+  int pclk_edges = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    if (pclk_edges >= 8 && $isunknown({apb_pready, apb_pslverr, apb_irq}))
+      report_error("APB control output unknown");
+  end
+
+  // APB master
+
+  // One process drives the APB pins and the test thread hands it one
+  // access at a time. The pins change 1 ns after the pclk edge, because the
+  // simulator runs nonblocking assignments in an initial block at once.
+  longint apb_first_cycle = 0;
+  bit apb_request = 0;
+  bit apb_request_write;
+  bit [11:0] apb_request_address;
+  bit [31:0] apb_request_data;
+  bit [31:0] apb_reply_data;
+  bit apb_reply_error;
+
+  initial begin
+    forever begin
+      int waits;
+      wait (apb_request);
+      @(posedge pclk);
+      #1;
+      apb_first_cycle = cycle;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_address;
+      apb_pwdata = apb_request_data;
+      @(posedge pclk);
+      #1;
+      apb_penable = 1'b1;
+      waits = 0;
+      do begin
+        @(posedge pclk);
+        waits++;
+      end while (apb_pready !== 1'b1 && waits <= 16);
+      if (apb_pready !== 1'b1)
+        report_error($sformatf("APB access to %h not complete after 16 pclk cycles", apb_request_address));
+      apb_reply_data = apb_prdata;
+      apb_reply_error = apb_pslverr;
+      #1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_request = 0;
+    end
+  end
+
+  // firmware state
+
+  bit irq_enabled = 1;
+  bit [21:0] staged_src;
+  bit [21:0] staged_dst;
+  bit [3:0] staged_mask;
+  bit [95:0] staged_hpn;
+  int done_count = 0;
+  bit [21:0] next_free = 22'h020000;
+  localparam int PRIVATE_PAGES = 48;
+  localparam int SHARED_PAGES = 8;
+  localparam int CROWDED_PAGES = 4;
+  int refused_pushes = 0;
+  bit abandoned_sure = 0;
+  bit abandoned_maybe = 0;
+
+  // Firmware and tests are static methods, so that they are compiled once.
+  // Loops that wait for a clock end on their condition and never by break,
+  // because the simulator loses an assignment made just before such a break.
+  class bench;
+
+    static task apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              output bit [31:0] read_data, output bit error);
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_data = data;
+      apb_request = 1;
+      wait (!apb_request);
+      read_data = apb_reply_data;
+      error = apb_reply_error;
+    endtask
+
+    static task reg_write(input bit [11:0] address, input bit [31:0] data, input int expected = NO_ERROR,
+                             output bit error);
+      bit [31:0] read_data;
+      apb_access(1'b1, address, data, read_data, error);
+      if (expected != EITHER && error != expected)
+        report_error($sformatf("APB write of %h to %h ended with pslverr %b", data, address, error));
+    endtask
+
+    static task reg_read(input bit [11:0] address, output bit [31:0] data, input int expected = NO_ERROR);
+      bit error;
+      apb_access(1'b0, address, 0, data, error);
+      if (expected != EITHER && error != expected)
+        report_error($sformatf("APB read of %h ended with pslverr %b", address, error));
+    endtask
+
+    static task write_register(input bit [11:0] address, input bit [31:0] data);
+      bit error;
+      reg_write(address, data, NO_ERROR, error);
+    endtask
+
+    static task wait_cycles(input int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    // firmware
+
+    static task wait_core_ready(input int limit = 8000);
+      bit [31:0] status;
+      longint start;
+      start = cycle;
+      do
+        reg_read(STATUS, status);
+      while (!status[0] && cycle - start <= limit);
+      if (!status[0])
+        report_error("CORE_READY did not rise");
+    endtask
+
+    // The flag is set before the access, because the write can take effect
+    // before pready is seen.
+    static task enable_hosts();
+      host_enable_written = 1;
+      write_register(CTRL, {30'h0, irq_enabled, 1'b1});
+    endtask
+
+    static task firmware_start();
+      write_register(TABLE_BASE, 32'(TABLE_PAGE));
+      wait_core_ready();
+      enable_hosts();
+    endtask
+
+    // move of the page that the masked hosts map
+
+    static task stage(input bit [21:0] dst, input bit [3:0] mask, input bit [95:0] hpn);
+      bit found;
+      found = 0;
+      for (int host = 0; host < 4; host++)
+        if (mask[host] && !found) begin
+          void'(model::final_mapping({2'(host), hpn[24 * host +: 24]}, staged_src));
+          found = 1;
+        end
+      staged_dst = dst;
+      staged_mask = mask;
+      staged_hpn = hpn;
+      write_register(CMD_SRC, 32'(staged_src));
+      write_register(CMD_DST, 32'(dst));
+      for (int host = 0; host < 4; host++)
+        write_register(CMD_HPN0 + 12'(4 * host), 32'(hpn[24 * host +: 24]));
+    endtask
+
+    // The model takes the move before the access, because the engine can
+    // start it before pready is seen. It drops it again on pslverr, and the
+    // push is retried while the queue is full.
+    static task push_staged(output int number);
+      bit error;
+      int attempts;
+      int taken;
+      attempts = 0;
+      do begin
+        if (attempts != 0)
+          wait_cycles(200);
+        taken = model::push_move(staged_src, staged_dst, staged_mask, staged_hpn, cycle);
+        reg_write(CMD_PUSH, 32'(staged_mask), EITHER, error);
+        if (error)
+          model::cancel_move(taken);
+        attempts++;
+      end while (error && attempts < 100);
+      if (error) begin
+        report_error("CMD_PUSH refused for 100 attempts");
+        number = -1;
+      end else begin
+        number = taken;
+      end
+    endtask
+
+    static task push(input bit [21:0] dst, input bit [3:0] mask, input bit [95:0] hpn, output int number);
+      stage(dst, mask, hpn);
+      push_staged(number);
+    endtask
+
+    static task push_one(input int host, input bit [23:0] hpn, input bit [21:0] dst, output int number);
+      bit [95:0] hpns;
+      hpns = '0;
+      hpns[24 * host +: 24] = hpn;
+      push(dst, 4'(1 << host), hpns, number);
+    endtask
+
+    static task read_done_count();
+      bit [31:0] value;
+      reg_read(DONE_COUNT, value);
+      done_count = value[15:0];
+      model::observe_done_count(done_count);
+    endtask
+
+    static task wait_moves_done(input int limit = 20000);
+      longint start;
+      start = cycle;
+      read_done_count();
+      while (model::moves_in_flight() != 0 && cycle - start <= limit) begin
+        if (model::copy_running()) begin
+          bit [31:0] status;
+          reg_read(STATUS, status);
+          if (!status[0] || !status[1])
+            report_error($sformatf("STATUS %h while a copy runs, expected CORE_READY and BUSY", status));
+        end
+        wait_cycles(50);
+        read_done_count();
+      end
+      if (model::moves_in_flight() != 0)
+        report_error($sformatf("%0d moves not done after %0d cycles", model::moves_in_flight(), limit));
+    endtask
+
+    static task check_irq();
+      bit [31:0] value;
+      bit [31:0] count;
+      reg_read(IRQ, value);
+      if (value[0] !== 1'b1)
+        report_error("IRQ.DONE is 0 after a move completed");
+      if (apb_irq !== irq_enabled)
+        report_error($sformatf("apb_irq is %b with IRQ.DONE set and IRQ_EN %b", apb_irq, irq_enabled));
+      write_register(IRQ, 32'h1);
+      reg_read(IRQ, value);
+      reg_read(DONE_COUNT, count);
+      if (count[15:0] == done_count && value[0] !== 1'b0)
+        report_error("IRQ.DONE still set after it was cleared");
+      wait_cycles(30);
+      if (count[15:0] == done_count && apb_irq !== 1'b0)
+        report_error("apb_irq still 1 after IRQ.DONE was cleared");
+    endtask
+
+    // every directed request sent and answered, random traffic aside
+    static function bit directed_idle();
+      for (int port = 0; port < 4; port++) begin
+        if (host_queue[port].size() != 0)
+          return 0;
+        if (!random_on[port] && (host_presenting[port] || model::outstanding_of(port) != 0))
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    static task wait_idle(input int limit = 8000);
+      longint start;
+      start = cycle;
+      while (!directed_idle() && cycle - start <= limit)
+        wait_cycles(10);
+      if (!directed_idle())
+        report_error($sformatf("%0d host requests not completed after %0d cycles", model::outstanding_requests(), limit));
+    endtask
+
+    // page plan
+
+    static function bit [23:0] private_hpn(int port, int index);
+      return {8'(8'h10 + port), 8'h00, 8'(index)};
+    endfunction
+
+    static function bit [21:0] private_dpn(int port, int index);
+      return 22'h010000 + 22'(port * 256 + index);
+    endfunction
+
+    static function bit [23:0] shared_hpn(int index);
+      return {8'h20, 8'h00, 8'(8'h80 + index)};
+    endfunction
+
+    static function bit [21:0] shared_dpn(int index);
+      return 22'h018000 + 22'(index);
+    endfunction
+
+    // Pages that share set 7 of every port and one second-level set, more
+    // of them than either cache has ways.
+    static function bit [23:0] crowded_hpn(int index);
+      return {2'(index), 22'h000007};
+    endfunction
+
+    static function bit [21:0] crowded_dpn(int port, int index);
+      return 22'h014000 + 22'(port * 16 + index);
+    endfunction
+
+    static function bit [23:0] unmapped_hpn(int index);
+      return {8'h30, 8'h01, 8'(index)};
+    endfunction
+
+    static function bit [21:0] free_page();
+      next_free++;
+      return next_free;
+    endfunction
+
+    // shared page s is mapped by the hosts in shared_mask(s)
+    static function bit [3:0] shared_mask(int index);
+      bit [3:0] mask;
+      mask = 4'(index * 5 + 3);
+      if ($countones(mask) < 2)
+        mask = 4'b0011 << (index % 3);
+      return mask;
+    endfunction
+
+    static function void plan_pages();
+      table_base = TABLE_PAGE;
+      for (int port = 0; port < 4; port++)
+        for (int index = 0; index < PRIVATE_PAGES; index++)
+          model::map_initial({2'(port), private_hpn(port, index)}, private_dpn(port, index));
+      for (int index = 0; index < SHARED_PAGES; index++)
+        for (int port = 0; port < 4; port++)
+          if (shared_mask(index)[port])
+            model::map_initial({2'(port), shared_hpn(index)}, shared_dpn(index));
+      for (int port = 0; port < 4; port++)
+        for (int index = 0; index < CROWDED_PAGES; index++)
+          model::map_initial({2'(port), crowded_hpn(index)}, crowded_dpn(port, index));
+    endfunction
+
+    // traffic helpers
+
+    static function void random_traffic(int pages, bit shared, int unmapped, int unsigned rate);
+      for (int port = 0; port < 4; port++) begin
+        random_pages[port].delete();
+        for (int index = 0; index < pages; index++)
+          random_pages[port].push_back(private_hpn(port, index));
+        if (shared) begin
+          for (int index = 0; index < SHARED_PAGES; index++)
+            if (shared_mask(index)[port])
+              random_pages[port].push_back(shared_hpn(index));
+          for (int index = 0; index < CROWDED_PAGES; index++)
+            random_pages[port].push_back(crowded_hpn(index));
+        end
+        for (int index = 0; index < unmapped; index++)
+          random_pages[port].push_back(unmapped_hpn(index));
+        random_rate[port] = rate;
+        random_on[port] = 1;
+      end
+    endfunction
+
+    static function void traffic_off();
+      for (int port = 0; port < 4; port++)
+        random_on[port] = 0;
+    endfunction
+
+    // one request to each page, so later requests to it hit
+    static task warm_pages(input int pages);
+      for (int port = 0; port < 4; port++)
+        for (int index = 0; index < pages; index++)
+          host_send(port, private_hpn(port, index), 12'(16 * index), 0, 0);
+      wait_idle();
+    endtask
+
+    // isolated hits at every port for the latency figure
+    static task latency_probe();
+      for (int port = 0; port < 4; port++)
+        for (int index = 0; index < 2; index++)
+          host_send(port, private_hpn(port, 40 + index), 12'h100, 0, 0);
+      wait_idle();
+      for (int round = 0; round < 3; round++)
+        for (int port = 0; port < 4; port++)
+          for (int index = 0; index < 2; index++)
+            host_send(port, private_hpn(port, 40 + index), 12'(12'h200 + 4 * round + port), 4'(round == 1), 8'(round), 24);
+      wait_idle();
+    endtask
+
+    // read back by the writing host
+    static task read_back(input int port, input bit [23:0] hpn, input int first_offset, input int count, input int step);
+      for (int index = 0; index < count; index++)
+        host_send(port, hpn, 12'(first_offset + index * step), 0, 0);
+    endtask
+
+    // resets
+
+    static task start_bench();
+      clear_memory();
+      plan_pages();
+      rst_n = 1'b0;
+      prst_n = 1'b0;
+      core_reset_fall = 0;
+      #200.3;
+      prst_n = 1'b1;
+      #1.1;
+      rst_n = 1'b1;
+      core_reset_rise = cycle;
+      firmware_start();
+    endtask
+
+    static task core_reset(input int hold = 24);
+      #(period_ns * real'(random_below(100)) / 100.0);
+      rst_n = 1'b0;
+      core_reset_fall = cycle;
+      host_enable_written = 0;
+      table_answers = table_reads;
+      model::core_reset(abandoned_sure, abandoned_maybe);
+      wait_cycles(hold);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      core_reset_rise = cycle;
+    endtask
+
+    // firmware after a core reset, from the first cycle after release
+    static task recover_core(input int hold_hosts = 200);
+      bit [31:0] value;
+      reg_read(STATUS, value);
+      if (value[0])
+        report_error("CORE_READY is 1 right after a core reset");
+      reg_read(DONE_COUNT, value, ERROR);
+      wait_core_ready();
+      reg_read(STATUS, value);
+      if (abandoned_sure && !value[9])
+        report_error("STATUS.ABANDONED is 0 after a core reset during a move");
+      if (!abandoned_maybe && value[9])
+        report_error("STATUS.ABANDONED is 1 after a core reset with no move queued or running");
+      if (value[8])
+        report_error("STATUS.HOST_EN_ACTIVE is 1 after a core reset");
+      if (value[1] || !value[3] || value[7:4] != 0)
+        report_error($sformatf("STATUS %h after a core reset, expected an idle empty queue", value));
+      reg_read(CTRL, value);
+      if (value[0])
+        report_error("CTRL.HOST_EN is 1 after a core reset");
+      if (value[1] != irq_enabled)
+        report_error("CTRL.IRQ_EN lost in a core reset");
+      reg_read(TABLE_BASE, value);
+      if (value != 32'(TABLE_PAGE))
+        report_error($sformatf("TABLE_BASE reads %h after a core reset", value));
+      reg_read(DONE_COUNT, value);
+      if (value != 0)
+        report_error($sformatf("DONE_COUNT reads %0d after a core reset", value));
+      done_count = 0;
+      model::repair_abandoned();
+      reg_read(STATUS, value);
+      if (value[9]) begin
+        write_register(STATUS, 32'h200);
+        reg_read(STATUS, value);
+        if (value[9])
+          report_error("STATUS.ABANDONED not cleared by writing 1");
+      end
+      wait_cycles(hold_hosts);
+      enable_hosts();
+    endtask
+
+    static task apb_reset(input int hold_pclk = 20);
+      #(real'(random_below(1000)) / 100.0);
+      prst_n = 1'b0;
+      model::apb_reset();
+      done_count = 0;
+      repeat (hold_pclk) @(posedge pclk);
+      #2.7;
+      prst_n = 1'b1;
+    endtask
+
+    // Firmware after an APB reset alone. The first access is a push in the
+    // first pclk cycle after release. It carries a mask only while a move
+    // taken before the reset surely runs, so it must fail either way.
+    static task recover_apb();
+      bit [31:0] value;
+      bit error;
+      reg_write(CMD_PUSH, {31'h0, model::uncounted_move_far_from_done()}, ERROR, error);
+      reg_read(CTRL, value);
+      if (value != 0)
+        report_error($sformatf("CTRL reads %h after an APB reset", value));
+      wait_core_ready();
+      reg_read(TABLE_BASE, value);
+      if (value != 0)
+        report_error($sformatf("TABLE_BASE reads %h after an APB reset", value));
+      reg_read(DONE_COUNT, value);
+      if (value != 0)
+        report_error($sformatf("DONE_COUNT reads %0d after an APB reset", value));
+      reg_read(STATUS, value);
+      if (!value[8])
+        report_error("STATUS.HOST_EN_ACTIVE is 0 after an APB reset alone");
+      if (value[9])
+        report_error("STATUS.ABANDONED is 1 after an APB reset");
+      reg_read(IRQ, value);
+      if (value != 0)
+        report_error("IRQ reads 1 after an APB reset");
+      reg_read(CMD_SRC, value);
+      if (value != 0)
+        report_error($sformatf("CMD_SRC reads %h after an APB reset", value));
+      write_register(TABLE_BASE, 32'(TABLE_PAGE));
+      write_register(CTRL, {30'h0, irq_enabled, 1'b1});
+    endtask
+
+    // after an APB reset: pushes must fail while a move taken before it runs
+    static task wait_engine_idle(input int limit = 20000);
+      bit [31:0] value;
+      bit error;
+      longint start;
+      start = cycle;
+      reg_read(STATUS, value);
+      while (!(value[0] && !value[1]) && cycle - start <= limit) begin
+        if (model::uncounted_move_far_from_done()) begin
+          reg_write(CMD_PUSH, 32'h1, ERROR, error);
+          refused_pushes++;
+        end
+        wait_cycles(40);
+        reg_read(STATUS, value);
+      end
+      if (!(value[0] && !value[1]))
+        report_error("engine still busy after an APB reset");
+      model::observe_engine_idle();
+    endtask
+
+    // end of a run
+
+    static task check_counters();
+      bit [31:0] value;
+      for (int port = 0; port < 4; port++) begin
+        int pages;
+        reg_read(PORT0_ECC + 12'(4 * port), value);
+        if (value != 0)
+          report_error($sformatf("PORT%0d_ECC reads %h with no error placed", port, value));
+        pages = 0;
+        // A page first requested while its move holds the fence can be
+        // committed without a miss, so it is not counted.
+        foreach (page_requested[key])
+          if (key[25:24] == port && !key_moved.exists(key))
+            pages++;
+        reg_read(PORT0_MISS + 12'(4 * port), value);
+        if (value < pages)
+          report_error($sformatf("PORT%0d_MISS reads %0d after %0d pages were first requested", port, value, pages));
+      end
+      reg_read(L2_PARITY, value);
+      if (value != 0)
+        report_error($sformatf("L2_PARITY reads %0d with no error placed", value));
+      reg_read(12'h060, value);
+      if (value != 0)
+        report_error("unmapped offset 0x60 does not read 0");
+      write_register(12'h060, 32'hffff_ffff);
+      write_register(DONE_COUNT, 32'hffff);
+      reg_read(DONE_COUNT, value);
+      if (value != done_count)
+        report_error($sformatf("DONE_COUNT reads %0d after a write to it, expected %0d", value, done_count));
+    endtask
+
+    static task finish_bench();
+      traffic_off();
+      wait_idle();
+      if (model::moves_in_flight() != 0)
+        wait_moves_done();
+      wait_idle();
+      check_counters();
+      if (hit_latency_timed == 0)
+        report_error("no request was timed for the hit latency");
+      $display("NOTE hit latency timed over %0d requests", hit_latency_timed);
+      $display("NOTE read data checks %0d, status 2 completions %0d", read_checks, status2_count);
+      $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+      $display("FIGURE cycles %0d", cycle);
+      finish_run();
+    endtask
+
+    static function void finish_run();
+      if (error_count != 0) begin
+        $display("BENCH FAIL (%0d errors)", error_count);
+      end else begin
+        $display("BENCH PASS");
+      end
+      $finish;
+    endfunction
+
+    // tests
+
+    static task wait_reading(input int number, input int beats = 1, input int limit = 20000);
+      longint start;
+      start = cycle;
+      while (moves[number].reads < beats && cycle - start <= limit)
+        @(posedge clk);
+      if (moves[number].reads < beats)
+        report_error($sformatf("move %0d did not start its copy", number));
+    endtask
+
+    static function bit [95:0] one_hpn(int host, bit [23:0] hpn);
+      bit [95:0] hpns;
+      hpns = '0;
+      hpns[24 * host +: 24] = hpn;
+      return hpns;
+    endfunction
+
+    static function bit [95:0] shared_hpns(int index);
+      bit [95:0] hpns;
+      for (int host = 0; host < 4; host++)
+        hpns[24 * host +: 24] = shared_hpn(index);
+      return hpns;
+    endfunction
+
+    static function void fabric_latency(int unsigned low, int unsigned high);
+      for (int port = 0; port < 4; port++) begin
+        fabric_latency_low[port] = low;
+        fabric_latency_high[port] = high;
+      end
+    endfunction
+
+    static function real lowest_rate(longint first[4], longint edges);
+      real lowest;
+      lowest = 1.0e9;
+      for (int port = 0; port < 4; port++)
+        if (real'(transfers[port] - first[port]) / real'(edges) < lowest)
+          lowest = real'(transfers[port] - first[port]) / real'(edges);
+      return lowest;
+    endfunction
+
+    // full-rate hits with a 128-cycle fabric round trip, no move queued
+    static task steady_window(input int edges, output real rate);
+      longint first[4];
+      fabric_latency(128, 128);
+      warm_pages(32);
+      random_write_share = 300;
+      random_other_share = 0;
+      random_traffic(32, 0, 0, 1024);
+      wait_cycles(400);
+      for (int port = 0; port < 4; port++)
+        first[port] = transfers[port];
+      wait_cycles(edges);
+      rate = lowest_rate(first, edges);
+      for (int port = 0; port < 4; port++)
+        $display("NOTE port %0d accepted %0d requests in %0d cycles", port, transfers[port] - first[port], edges);
+    endtask
+
+    // a random move of a private or shared page, mapped pages only
+    static task random_move(input int pages, input bit shared);
+      int number;
+      if (shared && chance(300)) begin
+        int index;
+        index = random_below(SHARED_PAGES);
+        push(free_page(), shared_mask(index), shared_hpns(index), number);
+      end else if (shared && chance(150)) begin
+        int port;
+        port = random_below(4);
+        push_one(port, crowded_hpn(random_below(CROWDED_PAGES)), free_page(), number);
+      end else begin
+        int port;
+        port = random_below(4);
+        push_one(port, private_hpn(port, random_below(pages)), free_page(), number);
+      end
+    endtask
+
+    static task random_run(input int length, input int pages);
+      longint start;
+      start = cycle;
+      while (cycle - start < length) begin
+        wait_cycles(random_range(100, 500));
+        if (model::moves_in_flight() < 3)
+          random_move(pages, 1);
+        read_done_count();
+      end
+    endtask
+
+    static task test_workload();
+      real rate;
+      int number;
+      int first_move;
+      int count;
+      longint first_read;
+      longint last_read;
+      real period;
+      real drain;
+      real read_latency;
+      real ack_latency;
+      real table_time;
+      real span;
+      drain = 0.0;
+      read_latency = 0.0;
+      ack_latency = 0.0;
+      table_time = 0.0;
+      span = 0.0;
+      start_bench();
+      latency_probe();
+
+      steady_window(2200, rate);
+      $display("FIGURE req_per_cycle %0.3f", rate);
+      if (rate < 1.0)
+        report_error($sformatf("req_per_cycle %0.3f below 1.0", rate));
+
+      // back-to-back moves under full traffic
+      measure_copy = 1;
+      count = 6;
+      first_move = next_move;
+      for (int port = 0; port < 4; port++)
+        push_one(port, private_hpn(port, 30), free_page(), number);
+      push(free_page(), shared_mask(0), shared_hpns(0), number);
+      push(free_page(), shared_mask(1), shared_hpns(1), number);
+      wait_moves_done();
+      measure_copy = 0;
+      wait_cycles(300);
+
+      first_read = moves[first_move].first_read_cycle;
+      last_read = moves[first_move + count - 1].first_read_cycle;
+      period = real'(last_read - first_read) / real'(count - 1);
+      for (int index = 0; index < count; index++) begin
+        move_t move;
+        move = moves[first_move + index];
+        drain += real'(move.first_read_cycle - move.push_cycle) / real'(count);
+        read_latency += real'(move.first_write_cycle - move.last_read_cycle) / real'(count);
+        ack_latency += real'(move.last_ack_cycle - move.last_write_cycle) / real'(count);
+        table_time += real'(move.done_cycle - move.first_table_cycle) / real'(count);
+        span += real'(move.done_cycle - move.push_cycle) / real'(count);
+      end
+      $display("FIGURE copy_bytes_per_cycle %0.3f", copy_rate_lowest);
+      $display("NOTE copy streams measured %0d", copy_streams);
+      $display("NOTE batch of %0d moves, P = %0.1f cycles (first copy read of the first move to that of the last, over N - 1)",
+               count, period);
+      $display("NOTE means over the batch at the pins: push to first copy read %0.1f, last copy read to first copy write %0.1f,",
+               drain, read_latency);
+      $display("NOTE   last copy write to its acknowledge %0.1f, first table write to last table acknowledge %0.1f cycles",
+               ack_latency, table_time);
+      $display("NOTE push to last table acknowledge %0.1f cycles, which holds S less the commit plus the time queued",
+               span);
+      $display("FIGURE batch_copy_bytes_per_cycle %0.3f", 4096.0 / period);
+      if (copy_rate_lowest < 16.0)
+        report_error($sformatf("copy_bytes_per_cycle %0.3f below 16", copy_rate_lowest));
+      check_irq();
+      finish_bench();
+    endtask
+
+    static task test_random();
+      start_bench();
+      latency_probe();
+      fabric_latency(4, 60);
+      fabric_error_chance = 30;
+      copy_latency_low = 2;
+      copy_latency_high = 30;
+      random_traffic(24, 1, 2, 700);
+      random_run(9000, 24);
+      finish_bench();
+    endtask
+
+    static task test_stalls();
+      start_bench();
+      latency_probe();
+      fabric_latency(20, 200);
+      copy_latency_low = 10;
+      copy_latency_high = 60;
+      table_latency_low = 20;
+      table_latency_high = 100;
+      stalls_on(40, 60);
+      random_traffic(24, 1, 1, 800);
+      random_run(8000, 24);
+      traffic_off();
+      wait_idle(30000);
+      stalls_off();
+      finish_bench();
+    endtask
+
+    static task test_resets();
+      int number;
+      longint first[4];
+      start_bench();
+      latency_probe();
+      random_traffic(16, 1, 1, 600);
+      wait_cycles(400);
+
+      // core reset alone in mid-traffic
+      core_reset();
+      recover_core();
+      wait_cycles(400);
+
+      // core reset alone in mid-move
+      push_one(0, private_hpn(0, 3), free_page(), number);
+      wait_reading(number, 10);
+      core_reset();
+      recover_core();
+      wait_cycles(300);
+      push_one(1, private_hpn(1, 5), free_page(), number);
+      wait_moves_done();
+      if (done_count != 1)
+        report_error($sformatf("DONE_COUNT %0d after one move since the core reset", done_count));
+      check_irq();
+
+      // a move with the interrupt disabled
+      irq_enabled = 0;
+      enable_hosts();
+      push_one(2, private_hpn(2, 5), free_page(), number);
+      wait_moves_done();
+      check_irq();
+      irq_enabled = 1;
+      enable_hosts();
+
+      // HOST_EN cleared under traffic: new requests stop, accepted ones finish
+      write_register(CTRL, {30'h0, irq_enabled, 1'b0});
+      wait_cycles(400);
+      for (int port = 0; port < 4; port++)
+        first[port] = transfers[port];
+      wait_cycles(200);
+      for (int port = 0; port < 4; port++)
+        if (transfers[port] != first[port])
+          report_error($sformatf("port %0d accepted requests with HOST_EN cleared", port));
+      if (model::outstanding_requests() != 0)
+        report_error($sformatf("%0d requests not completed after HOST_EN was cleared", model::outstanding_requests()));
+      enable_hosts();
+      wait_cycles(200);
+
+      // APB reset alone in mid-traffic: hosts go on
+      for (int port = 0; port < 4; port++)
+        first[port] = transfers[port];
+      apb_reset();
+      for (int port = 0; port < 4; port++)
+        if (transfers[port] == first[port])
+          report_error($sformatf("port %0d stopped during an APB reset alone", port));
+      recover_apb();
+      wait_cycles(300);
+
+      // APB reset alone in mid-move, with a second move queued
+      copy_latency_low = 30;
+      copy_latency_high = 60;
+      push_one(2, private_hpn(2, 7), free_page(), number);
+      push_one(3, private_hpn(3, 7), free_page(), number);
+      wait_reading(number - 1, 20);
+      apb_reset();
+      recover_apb();
+      wait_engine_idle();
+      latencies_default();
+      push_one(0, private_hpn(0, 9), free_page(), number);
+      wait_moves_done();
+      if (done_count != 1)
+        report_error($sformatf("DONE_COUNT %0d after one move since the APB reset", done_count));
+      finish_bench();
+    endtask
+
+    static task test_dr1_fence_race();
+      bit [23:0] page;
+      int number;
+      start_bench();
+      latency_probe();
+      for (int port = 1; port < 4; port++) begin
+        random_pages[port].delete();
+        for (int index = 0; index < 8; index++)
+          random_pages[port].push_back(private_hpn(port, index));
+        random_rate[port] = 300;
+        random_on[port] = 1;
+      end
+      page = private_hpn(0, 5);
+      host_send(0, page, 0, 0, 0);
+      wait_idle();
+
+      // a stream of writes at one per cycle across the fence, started a few
+      // cycles apart in each round so the fence meets a write in every one of
+      // the four cycles before it
+      for (int round = 0; round < 4; round++) begin
+        stage(free_page(), 4'b0001, one_hpn(0, page));
+        for (int index = 0; index < 64; index++)
+          host_send(0, page, 12'(4 * (64 * round + index)), 1, 8'(index * 7 + round * 13 + 1), index == 0 ? 3 * round : 0);
+        sends_to.delete();
+        push_staged(number);
+        wait_moves_done();
+        read_back(0, page, 4 * 64 * round, 64, 4);
+        wait_idle();
+        $display("NOTE round %0d: %0d requests sent to the source page, %0d to the destination", round,
+                 sends_to.exists(moves[number].src) ? sends_to[moves[number].src] : 0,
+                 sends_to.exists(moves[number].dst) ? sends_to[moves[number].dst] : 0);
+        if (!sends_to.exists(moves[number].src) || !sends_to.exists(moves[number].dst))
+          report_error($sformatf("round %0d: the write stream did not meet the fence", round));
+      end
+      finish_bench();
+    endtask
+
+    static task test_dr2_drain_epoch();
+      bit [23:0] page;
+      int number;
+      int outstanding;
+      start_bench();
+      latency_probe();
+      warm_pages(8);
+      page = private_hpn(0, 2);
+      stage(free_page(), 4'b0001, one_hpn(0, page));
+      fabric_latency(600, 640);
+      for (int index = 0; index < 40; index++)
+        host_send(0, page, 12'(4 * index), 1, 8'(index + 100));
+      for (int port = 1; port < 4; port++)
+        for (int index = 0; index < 40; index++)
+          host_send(port, private_hpn(port, index % 8), 12'(4 * index + port), 1, 8'(index));
+      wait_cycles(80);
+      outstanding = 0;
+      for (int port = 0; port < 4; port++)
+        outstanding += outstanding_ids[port];
+      push_staged(number);
+      $display("NOTE %0d fabric requests outstanding at the push", outstanding);
+      if (outstanding_ids[0] < 40)
+        report_error($sformatf("only %0d requests of port 0 outstanding at the push", outstanding_ids[0]));
+      for (int index = 0; index < 8; index++)
+        host_send(0, page, 12'(4 * (40 + index)), 1, 8'(index + 200), 5);
+
+      // an independent move right behind it, so the second drain follows the first
+      for (int index = 0; index < 20; index++)
+        host_send(1, private_hpn(1, 3), 12'(4 * index + 1), 1, 8'(index + 50));
+      push_one(1, private_hpn(1, 3), free_page(), number);
+      wait_moves_done();
+      fabric_latency(8, 40);
+      read_back(0, page, 0, 48, 4);
+      read_back(1, private_hpn(1, 3), 1, 20, 4);
+      wait_idle();
+      if (drain_checks == 0)
+        report_error("no copy started, drain not checked");
+      finish_bench();
+    endtask
+
+    static task test_dr3_txid_share();
+      real rate;
+      start_bench();
+      latency_probe();
+      steady_window(2000, rate);
+      $display("NOTE req_per_cycle %0.3f with a 128-cycle fabric round trip", rate);
+      if (rate < 1.0)
+        report_error($sformatf("req_per_cycle %0.3f below 1.0 with a 128-cycle fabric round trip", rate));
+
+      // completions held until every id is out
+      for (int port = 0; port < 4; port++) begin
+        most_outstanding_ids[port] = 0;
+        fabric_hold[port] = 1;
+      end
+      wait_cycles(700);
+      for (int port = 0; port < 4; port++) begin
+        $display("NOTE port %0d had %0d ids outstanding", port, most_outstanding_ids[port]);
+        if (most_outstanding_ids[port] != 256)
+          report_error($sformatf("port %0d stopped at %0d of 256 ids with completions held", port, most_outstanding_ids[port]));
+        fabric_hold[port] = 0;
+      end
+      wait_cycles(600);
+      finish_bench();
+    endtask
+
+    static task test_dr5_dependent_moves();
+      int number;
+      bit [23:0] page;
+      start_bench();
+      latency_probe();
+      page = private_hpn(0, 8);
+      for (int port = 0; port < 4; port++) begin
+        random_pages[port].delete();
+        random_pages[port].push_back(private_hpn(port, 8));
+        random_pages[port].push_back(private_hpn(port, 9));
+        random_rate[port] = 400;
+        random_on[port] = 1;
+      end
+      for (int port = 0; port < 4; port++)
+        if (shared_mask(2)[port])
+          random_pages[port].push_back(shared_hpn(2));
+
+      // chain of one host page, a shared chain, one hpn at two hosts
+      push_one(0, page, free_page(), number);
+      push_one(0, page, free_page(), number);
+      push(free_page(), shared_mask(2), shared_hpns(2), number);
+      push_one(2, private_hpn(2, 9), free_page(), number);
+      push_one(3, private_hpn(3, 9), free_page(), number);
+      push(free_page(), shared_mask(2), shared_hpns(2), number);
+      push_one(1, private_hpn(1, 8), free_page(), number);
+      push_one(1, private_hpn(1, 8), free_page(), number);
+      wait_moves_done(30000);
+      push_one(1, private_hpn(1, 8), free_page(), number);
+      wait_moves_done();
+
+      // a full command queue behind a stopped copy read
+      begin
+        bit [31:0] value;
+        bit error;
+        stall_left[CHANNEL_CP_RD] = 1000000;
+        for (int index = 0; index < 10; index++)
+          push_one(index % 4, private_hpn(index % 4, 12 + index / 4), free_page(), number);
+        reg_read(STATUS, value);
+        if (!value[2] || value[7:4] != 8 || value[3] || !value[1])
+          report_error($sformatf("STATUS %h with 8 commands queued", value));
+        stage(free_page(), 4'b0001, one_hpn(0, private_hpn(0, 20)));
+        number = model::push_move(staged_src, staged_dst, staged_mask, staged_hpn, cycle);
+        reg_write(CMD_PUSH, 32'h1, ERROR, error);
+        model::cancel_move(number);
+        stall_left[CHANNEL_CP_RD] = 0;
+        wait_moves_done();
+      end
+      finish_bench();
+    endtask
+
+    static task test_dr12_unmapped();
+      start_bench();
+      latency_probe();
+      warm_pages(4);
+      for (int index = 0; index < 40; index++)
+        host_send(0, index % 5 == 4 ? private_hpn(0, 1) : unmapped_hpn(index % 8), 12'(index), 4'(index % 2), 8'(index));
+      for (int port = 1; port < 4; port++)
+        for (int index = 0; index < 24; index++)
+          host_send(port, unmapped_hpn(index % 3), 12'(index), 0, 0);
+      wait_idle();
+      for (int index = 0; index < 40; index++)
+        host_send(0, unmapped_hpn(20), 12'(index), 0, 0);
+      wait_idle();
+      if (status2_count < 40 + 32 + 72)
+        report_error($sformatf("only %0d status 2 completions", status2_count));
+      random_traffic(4, 0, 4, 500);
+      wait_cycles(1500);
+      finish_bench();
+    endtask
+
+    static task test_r2_stale_fill();
+      int latencies[4] = '{60, 150, 300, 600};
+      int number;
+      start_bench();
+      latency_probe();
+      for (int round = 0; round < 4; round++) begin
+        bit [23:0] page;
+        int reads;
+        page = private_hpn(0, 20 + round);
+        stage(free_page(), 4'b0001, one_hpn(0, page));
+        table_latency_low = latencies[round];
+        table_latency_high = latencies[round];
+        reads = table_reads;
+        host_send(0, page, 12'h010, 0, 0);
+        host_send(0, page, 12'h020, 1, 8'h11, 2);
+        host_send(0, page, 12'h020, 0, 0, 2);
+        while (table_reads == reads)
+          @(posedge clk);
+        push_staged(number);
+        if (latencies[round] >= 300)
+          strict_dst[{2'b00, page}] = staged_dst;
+        for (int index = 0; index < 6; index++)
+          host_send(0, page, 12'(12'h100 + 4 * index), 4'(index % 2), 8'(index), 10);
+        wait_moves_done();
+        latencies_default();
+        strict_dst.delete();
+        for (int index = 0; index < 8; index++)
+          host_send(0, page, 12'(12'h100 + 4 * index), 0, 0, 1);
+        wait_idle();
+      end
+
+      // a miss to an uncached page a few cycles before the fence
+      for (int round = 0; round < 3; round++) begin
+        bit [23:0] page;
+        page = private_hpn(0, 28 + round);
+        stage(free_page(), 4'b0001, one_hpn(0, page));
+        host_send(0, page, 12'h030, 0, 0, 12 * round);
+        host_send(0, page, 12'h034, 1, 8'h5c, 1);
+        push_staged(number);
+        wait_moves_done();
+        host_send(0, page, 12'h034, 0, 0);
+        wait_idle();
+      end
+      finish_bench();
+    endtask
+
+    static task test_r2_same_page_miss();
+      int number;
+      start_bench();
+      latency_probe();
+      for (int round = 0; round < 4; round++) begin
+        bit [23:0] page;
+        bit [31:0] misses_before;
+        bit [31:0] misses_after;
+        page = private_hpn(0, 24 + round);
+        wait_idle();
+        reg_read(PORT0_MISS, misses_before);
+        host_send(0, page, 12'h040, 0, 0);
+        host_send(0, page, 12'h044, 1, 8'(round + 1), round);
+        wait_idle();
+        reg_read(PORT0_MISS, misses_after);
+        if (misses_after - misses_before != 1)
+          report_error($sformatf("two close misses to one page (%0d cycles apart) sent %0d miss requests", round,
+                                 misses_after - misses_before));
+        push_one(0, page, free_page(), number);
+        for (int index = 0; index < 6; index++)
+          host_send(0, page, 12'(12'h080 + 4 * index), 4'(index % 2), 8'(index), 15);
+        wait_moves_done();
+        for (int index = 0; index < 8; index++)
+          host_send(0, page, 12'(12'h040 + 4 * index), 0, 0, 1);
+        wait_idle();
+      end
+      finish_bench();
+    endtask
+
+    static task test_r2_reset_cases();
+      int number;
+      start_bench();
+      latency_probe();
+      random_traffic(16, 1, 0, 500);
+      wait_cycles(300);
+
+      // core reset alone: the table base stays, hosts wait for HOST_EN
+      core_reset();
+      recover_core(600);
+      wait_cycles(500);
+
+      // core reset between the table writes of a two-host move
+      table_write_budget = 1;
+      push(free_page(), shared_mask(3), shared_hpns(3), number);
+      while (moves[number].table_written == 0 && cycle < 100000)
+        @(posedge clk);
+      wait_cycles(30);
+      $display("NOTE core reset with the table entries of hosts %b written, of %b", moves[number].table_written,
+               moves[number].mask);
+      if (moves[number].table_written == 0 || moves[number].table_written == moves[number].mask)
+        report_error("the core reset did not fall between the table writes");
+      core_reset();
+      table_write_budget = -1;
+      recover_core(300);
+      wait_cycles(300);
+
+      // responders drop copy answers at a core reset
+      copy_latency_low = 150;
+      copy_latency_high = 200;
+      push_one(2, private_hpn(2, 4), free_page(), number);
+      wait_reading(number, 40);
+      $display("NOTE core reset with %0d copy reads unanswered", read_fifo.size());
+      if (read_fifo.size() == 0)
+        report_error("no copy read was outstanding at the core reset");
+      core_reset();
+      latencies_default();
+      recover_core();
+
+      // and table answers
+      table_latency_low = 300;
+      table_latency_high = 300;
+      wait_cycles(100);
+      $display("NOTE core reset with %0d table reads unanswered", table_reads - table_answers);
+      if (table_reads == table_answers)
+        report_error("no table read was outstanding at the core reset");
+      core_reset();
+      latencies_default();
+      recover_core();
+      push_one(1, private_hpn(1, 4), free_page(), number);
+      wait_moves_done();
+
+      // APB reset alone while a move runs: pushes fail until it ends
+      copy_latency_low = 60;
+      copy_latency_high = 100;
+      stall_chance[CHANNEL_CP_RD] = 300;
+      stall_longest[CHANNEL_CP_RD] = 40;
+      stall_chance[CHANNEL_CP_WR] = 300;
+      stall_longest[CHANNEL_CP_WR] = 40;
+      push_one(3, private_hpn(3, 6), free_page(), number);
+      wait_reading(number, 30);
+      apb_reset();
+      recover_apb();
+      wait_engine_idle();
+      $display("NOTE %0d pushes refused while the move taken before the APB reset ran", refused_pushes);
+      if (refused_pushes == 0)
+        report_error("no push was tried while the move taken before the APB reset ran");
+      stalls_off();
+      latencies_default();
+      push_one(0, private_hpn(0, 6), free_page(), number);
+      wait_moves_done();
+      if (done_count != 1)
+        report_error($sformatf("DONE_COUNT %0d after one move since the APB reset", done_count));
+      finish_bench();
+    endtask
+
+    // short run for the four-state check
+    static task test_xcheck();
+      int number;
+      start_bench();
+      latency_probe();
+      random_traffic(8, 1, 1, 500);
+      wait_cycles(300);
+      push_one(1, private_hpn(1, 2), free_page(), number);
+      wait_moves_done();
+      apb_reset();
+      recover_apb();
+      finish_bench();
+    endtask
+
+    static task run_test(input string test);
+      case (test)
+        "workload": test_workload();
+        "random": test_random();
+        "stalls": test_stalls();
+        "resets": test_resets();
+        "dr1_fence_race": test_dr1_fence_race();
+        "dr2_drain_epoch": test_dr2_drain_epoch();
+        "dr3_txid_share": test_dr3_txid_share();
+        "dr5_dependent_moves": test_dr5_dependent_moves();
+        "dr12_unmapped": test_dr12_unmapped();
+        "r2_stale_fill": test_r2_stale_fill();
+        "r2_same_page_miss": test_r2_same_page_miss();
+        "r2_reset_cases": test_r2_reset_cases();
+        "xcheck": test_xcheck();
+        default: begin
+          report_error($sformatf("unknown test %s", test));
+          finish_run();
+        end
+      endcase
+    endtask
+
+  endclass
+
+  // stop at the error limit, and the watchdog
+  initial begin
+    longint limit;
+    limit = 60000;
+    void'($value$plusargs("cycles=%d", limit));
+    forever begin
+      @(posedge clk);
+      if (stop_requested) begin
+        $display("NOTE stopped at the error limit");
+        $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+        bench::finish_run();
+      end
+      if (cycle > limit) begin
+        report_error($sformatf("watchdog: run not finished after %0d cycles", limit));
+        bench::finish_run();
+      end
+    end
+  end
+
+  initial begin
+    string test;
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    random_seed(seed);
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("NOTE test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    bench::run_test(test);
+  end
+
+endmodule
