@@ -3,7 +3,8 @@ design = "designs/dmig_port.json"
 
 [files]
 synth = "build/dmig_port/synth.v"
-def = "build/dmig_port/place.def"
+def = "build/dmig_port/final.def"
+gds = "build/dmig_port/final.gds"
 
 [[mode]]
 name = "func"
@@ -68,3 +69,8 @@ model = ["sim/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["sim/macros/fakeram7_2048x39.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["fcpl_hdr[8]", "fcpl_hdr[9]", "test_mode"]
+reason = "bits 9:8 of the fabric completion header are defined as ignored, and test_mode only bypasses the reset synchronizers, which sit in the top"

@@ -74,20 +74,34 @@ module dmig_broadcast (
   localparam int COMMIT_DONE_DELAY = 6;
 
   // commit written at edge 5 in every partition and answered one edge later. A reset
+  // the checks start once reset has been held here for eight cycles, because flops start
+  // at random and the reset tree can pass a short false reset before the real one arrives
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= 4'd0;
+    else if (!reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles[3])
+      checks_armed <= 1'b1;
+  end
+
   // inside the window cancels the answer, so the check needs reset high throughout.
-  commit_answered : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  commit_answered : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     $past(commit_valid, COMMIT_DONE_DELAY)
     && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
     && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6)
     |-> (&port_commit_done));
 
-  commit_together : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  commit_together : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (|port_commit_done) |-> (&port_commit_done));
 
-  commit_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  commit_expected : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (|port_commit_done) |-> $past(commit_valid, COMMIT_DONE_DELAY));
 
-  pulse_apart : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pulse_apart : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(fence_valid && commit_valid));
 
 endmodule

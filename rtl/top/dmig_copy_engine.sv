@@ -211,7 +211,21 @@ module dmig_copy_engine (
     end
   end
 
-  one_stream_per_buffer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // the checks start once reset has been held here for eight cycles, because flops start
+  // at random and the reset tree can pass a short false reset before the real one arrives
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= 4'd0;
+    else if (!reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles[3])
+      checks_armed <= 1'b1;
+  end
+
+  one_stream_per_buffer : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(rdata_valid_pin && drain_issue && (fill_buffer == drain_buffer)));
 
 endmodule

@@ -103,6 +103,20 @@ module dmig_fcpl_stage #(
       fcpl_ready <= opened && (committed < (COUNT_BITS+2)'(DEPTH));
   end
 
-  credit_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) port_credit |-> (credits != CREDIT_BITS'(CREDITS)) || forward);
+  // the checks start once reset has been held here for eight cycles, because flops start
+  // at random and the reset tree can pass a short false reset before the real one arrives
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= 4'd0;
+    else if (!reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles[3])
+      checks_armed <= 1'b1;
+  end
+
+  credit_bound : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) port_credit |-> (credits != CREDIT_BITS'(CREDITS)) || forward);
 
 endmodule

@@ -63,6 +63,20 @@ module dmig_freq_stage #(
       port_credit <= take_queued || bypass;
   end
 
-  credit_respected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (queue_count != ($clog2(DEPTH+1))'(DEPTH)) || take_queued);
+  // the checks start once reset has been held here for eight cycles, because flops start
+  // at random and the reset tree can pass a short false reset before the real one arrives
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= 4'd0;
+    else if (!reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles[3])
+      checks_armed <= 1'b1;
+  end
+
+  credit_respected : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) push |-> (queue_count != ($clog2(DEPTH+1))'(DEPTH)) || take_queued);
 
 endmodule

@@ -60,7 +60,21 @@ module dmig_gated_fifo #(
   assign head = entry_data[read_pointer];
   assign empty = (count == '0);
 
-  overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
-  underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> !empty);
+  // the checks start once reset has been held here for eight cycles, because flops start
+  // at random and the reset tree can pass a short false reset before the real one arrives
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= 4'd0;
+    else if (!reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles[3])
+      checks_armed <= 1'b1;
+  end
+
+  overflow : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) push |-> (count != COUNT_BITS'(DEPTH)) || pop);
+  underflow : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) pop |-> !empty);
 
 endmodule

@@ -134,9 +134,23 @@ module dmig_l2_cache (
 
   assign update_pending = update_write_pointer != update_read_pointer;
 
+  // the checks start once reset has been held here for eight cycles, because flops start
+  // at random and the reset tree can pass a short false reset before the real one arrives
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= 4'd0;
+    else if (!reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles[3])
+      checks_armed <= 1'b1;
+  end
+
   // the sequencer sends at most four updates per move
   always_ff @(posedge clk) begin
-    if (rst_n && update_in_valid && !update_issue)
+    if (checks_armed && rst_n && update_in_valid && !update_issue)
       assert (update_write_pointer - update_read_pointer != 3'd4)
         else $error("second-level update queue overflow");
   end

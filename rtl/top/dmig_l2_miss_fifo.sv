@@ -29,9 +29,23 @@ module dmig_l2_miss_fifo (
 
   assign empty = write_pointer == read_pointer;
 
+  // the checks start once reset has been held here for eight cycles, because flops start
+  // at random and the reset tree can pass a short false reset before the real one arrives
+  logic [3:0] reset_cycles = 4'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      reset_cycles <= 4'd0;
+    else if (!reset_cycles[3])
+      reset_cycles <= reset_cycles + 4'd1;
+    if (reset_cycles[3])
+      checks_armed <= 1'b1;
+  end
+
   // a port has at most sixteen misses outstanding
   always_ff @(posedge clk) begin
-    if (rst_n && push && !pop)
+    if (checks_armed && rst_n && push && !pop)
       assert (write_pointer - read_pointer != 5'd16)
         else $error("miss queue overflow");
   end
