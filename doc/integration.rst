@@ -79,8 +79,11 @@ scan and test, in shift     4 ns         tester
 ==========================  ===========  ============================
 
 
-Pin sides
----------
+Outline and pin sides
+---------------------
+
+The block is a rectangle of 718.848 x 239.76 um. Its pins lie on these
+sides:
 
 ==========================================  ==================================
 pins                                        place
@@ -90,8 +93,9 @@ hreq<i>, hcpl<i>                            north, over partition i, 0 to 3
 freq<i>, fcpl<i>                            south, under partition i
 cp\_                                        south, southwest of the centre
 tbl\_                                       south, west of the centre
-clk, pclk, rst_n, prst_n, apb\_             southwest corner
-scan_en, test_mode, scan_in, scan_out       south, west half
+clk, pclk, rst_n, prst_n                    southwest corner
+apb\_                                       west, near the southwest corner
+scan_en, test_mode, scan_in, scan_out       south, at the west end
 ==========================================  ==================================
 
 Signals of the block route on M1 to M7. M8 and M9 carry power only, and the

@@ -258,10 +258,10 @@ purpose.
 
 Each port caches entries in a remap cache of ``REMAP_WAYS`` ways by 256 sets,
 indexed by ``hpn[7:0]`` with tag ``hpn[23:8]``. ``REMAP_WAYS`` is a parameter
-of ``dmig_port`` (3 to 5) and the testbench takes it from the design. A page
-occupies at most one way of its port. A fill writes the way that already
-holds the tag, else an invalid way, else the way chosen by a round-robin
-victim pointer. Each way word is 64 bits:
+of ``dmig_port`` (3 to 5), the block is built with 3, and the testbench takes
+the value from the design. A page occupies at most one way of its port. A
+fill writes the way that already holds the tag, else an invalid way, else the
+way chosen by a round-robin victim pointer. Each way word is 64 bits:
 
 =======  ===================================================================
 bits     content
@@ -642,7 +642,10 @@ Commit timing
 
 A commit is written into the remap caches of all masked ports at the same
 edge, 5 edges after the engine issues it. This is not visible at the pins and
-is checked by an assertion in the design.
+is checked by an assertion in the design. The design's assertions are armed
+once the core reset has been held low for eight cycles at their unit, so a
+run begins with a core reset of at least 16 cycles, as the reset rule
+requires.
 
 
 Meeting requests

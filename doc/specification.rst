@@ -52,10 +52,11 @@ Partition ``dmig_port``:
      - function
    * - request pipeline
      - Stages R0 to R5. R0 is the input register, with the fence compare on
-       the hpn and the epoch sample in the same cycle. R1 reads all ways, R2
-       registers the read data, R3 corrects it, R4 compares the tags and
-       selects the dpn, R5 allocates the transaction id, writes the tag
-       record and holds the output register at the south pins.
+       the hpn and the epoch sample in the same cycle. R1 is the input
+       register beside each way macro, R2 the way read, R3 the correction
+       register, R4 the tag compare and decision, and R5 the output register
+       at the south pins, where the transaction id is allocated and the tag
+       record written.
    * - remap cache
      - ``REMAP_WAYS`` ways of ``fakeram_256x64``, the write path for fills,
        commits and fence probes, SEC-DED encoders and decoders, and the
@@ -64,13 +65,15 @@ Partition ``dmig_port``:
      - 16 entries for requests to a fenced page and requests that missed.
        Replay into R0 has priority over the host.
    * - output queue
-     - 8 entries in front of the fabric output. Host ready is computed from
-       credits for hold-queue entries, output-queue entries, free
-       transaction ids and scheduled write bubbles.
+     - 8 entries in front of the fabric output, and 8 fabric credits toward
+       the top. Host ready is computed from credits for hold-queue entries,
+       output-queue entries, free transaction ids and scheduled write
+       bubbles.
    * - completion path
-     - Completion buffer, tag record (``fakeram7_256x34``, addressed by
-       transaction id), host completion, in-flight counter per epoch and the
-       transaction-id free list. Status 2 completions for unmapped pages.
+     - 8-entry completion buffer, tag record (``fakeram7_256x34``,
+       addressed by transaction id), host completion, in-flight counter per
+       epoch and the transaction-id free list. Status 2 completions for
+       unmapped pages.
    * - fence and epoch
      - Two fence slots holding the hpn and the way found by the fence probe,
        the current epoch, and the drained report with its epoch.
@@ -125,33 +128,40 @@ A hit takes seven edges from the transfer at the host pin to the fabric pin.
 In the table the host holds the request on the pins in cycle 0 and the
 transfer is at edge 1.
 
-====  ====================================================================
-edge  action
-====  ====================================================================
-1     R0 captures the header. In cycle 1 the hpn is compared with the two
-      fences and the epoch is sampled, and the in-flight count of that epoch
-      is raised.
-2     Every way macro captures the set address (R1).
-3     R2 captures the 64-bit words of all ways.
-4     R3 captures the corrected words and the error flags.
-5     R4 captures the hit, the way and the dpn.
-6     R5 captures the fabric header with its transaction id, writes the tag
-      record and drives the partition's south output.
-7     The top's fabric register at the pin captures the header and raises
-      ``freq_valid``.
-====  ====================================================================
+====  =====  ===============================================================
+edge  stage  action
+====  =====  ===============================================================
+1     R0     The input register captures the header. In cycle 1 the hpn is
+             compared with the two fences, the epoch is sampled and the
+             in-flight count of that epoch is raised.
+2     R1     The input register beside every way macro captures the set
+             address and the enable. The write path drives the same
+             registers, so reads and writes reach the macro from one place.
+3     R2     Every way macro reads the set.
+4     R3     The correction register captures the corrected words and the
+             error flags, decoded straight from the macro outputs.
+5     R4     The tag compare and the hold-queue check are registered with
+             the hit, the way, the dpn and the decision (send, park or
+             miss).
+6     R5     The output register at the partition's south pins captures the
+             fabric header with its transaction id, and the tag record is
+             written.
+7     top    The top's register at the fabric pin captures the header and
+             raises ``freq_valid``.
+====  =====  ===============================================================
 
 The testbench samples ``freq_valid`` high at edge 8, seven edges after the
-transfer. There is no spare stage. The slack of the stages next to the
-macros rests on the macro's typical-only view (about 220 ps from clock to
-read data, 50 ps setup) and is an estimate. A stage added for timing must be
-paid back elsewhere, for example by comparing raw tags in parallel with the
-syndrome.
+transfer. There is no spare stage. The cycle into R3 holds both the macro's
+clock-to-output (about 220 ps in its typical-only view) and the SEC-DED
+decode, so its slack rests on that view and is an estimate. A stage added for
+timing must be paid back elsewhere, for example by comparing raw tags in
+parallel with the syndrome.
 
 The ways have one port each, so every write takes a read slot. The port
 frees the slot with a scheduled bubble. It drops host ``ready`` and holds
-back replay for one cycle, so that R0 is empty in the cycle before the write.
-Commits, fills, fence probes and the reset sweep all take a bubble.
+back replay for one cycle, so that no read is loaded into R1 at the edge at
+which the write is. Commits, fills, fence probes and the reset sweep all take
+a bubble.
 
 A commit is issued by the sequencer at edge 0 and written at edge 5 in all
 four partitions:
@@ -162,17 +172,20 @@ edge  action
 0     The sequencer launches the commit.
 1     The top's broadcast stage captures it.
 2     The partition's input register captures it. In cycle 2 the port
-      decides the bubble and starts encoding the entry.
-3     The ready flop goes low for the bubble.
-4     No transfer and no replay enter R0.
-5     The way found by the fence probe is written and the fence slot is
-      released.
+      plans the write, encodes the entry and takes the read slot.
+3     The write path's plan register captures the write. The ready and
+      slot-plan flops go low, so R0 sends no read in cycle 3 and no host
+      transfer takes place at edge 4.
+4     The macro input register (R1) of the way found by the fence probe
+      captures the address, the enable and the word. The fence compare at
+      R0 treats the slot as released from cycle 4.
+5     The way is written and the fence slot is cleared.
 6     ``commit_done`` is launched toward the sequencer.
 ====  ====================================================================
 
 Five edges is the limit. The commit path has no spare stage either. An
-assertion in the top checks that all four ``commit_done`` pulses arrive in the
-same cycle at a fixed distance from the issue.
+assertion in the top (``dmig_broadcast``) checks that ``commit_done`` comes
+from all four partitions in the same cycle, six cycles after the issue.
 
 Remap cache
 ~~~~~~~~~~~
@@ -257,8 +270,9 @@ The fence, drain, copy, commit and replay protocol is checked by a Murphi
 model of its messages, and the request pipeline with its hold queue and
 tables by a second model that steps it cycle by cycle. Both run at the
 smallest size at which requests collide and check ownership, data, order and
-deadlock, with ``make model`` outside CI. No result of either model is
-recorded in this document yet.
+deadlock, with ``make model`` outside CI. Their results, the choices they
+settled and what each model leaves out are given in the protocol models
+document.
 
 
 Partition interface
@@ -318,11 +332,12 @@ credits after reset. The top starts with 8 completion credits and forwards a
 completion only while it has one, which keeps the port's 8-entry completion
 buffer from overflowing. A credit takes about five cycles from use to return
 (the two boundary registers, the pin register and the credit register on each
-side), so 8 credits are needed to sustain one transfer per cycle in each
-direction. With 4, the sustained rate fell to 0.83 requests per cycle. The top's miss FIFO holds 16 entries per port, which covers
-the 16 misses a port can have outstanding, so misses need no credit. Fills
-have no back-pressure. The port sends ``commit_done`` for every commit, also
-with ``commit_en`` = 0, and the four pulses arrive together.
+side). Eight credits therefore cover the loop with room to spare and sustain
+one transfer per cycle in each direction. The top's miss FIFO holds 16
+entries per port, which covers the 16 misses a port can have outstanding, so
+misses need no credit. Fills have no back-pressure. The port sends
+``commit_done`` for every commit, also with ``commit_en`` = 0, and the four
+pulses arrive together.
 
 
 Resets and sweeps
@@ -349,6 +364,12 @@ before host ready rises. The ports finish after 256 cycles and the second
 level after 2048. The visible effect of each reset is given in the interface
 specification, section Resets.
 
+The assertions in the top's units are armed only after their own reset input
+has been held low for eight cycles, and are off while it is low. In a
+netlist run from random flop states the reset tree can pass a short false
+reset before the real one arrives, and a check armed by it would fail on
+state that the real reset then clears. The partition has no assertions.
+
 
 Memories
 --------
@@ -358,13 +379,13 @@ Every kit macro has one port. The LEF sizes give these areas:
 ================  ======================  =====  ===============  =========  =====
 macro             use                     count  size (um)        area um2   IR mW
 ================  ======================  =====  ===============  =========  =====
-fakeram_256x64    remap-cache way         16     16.72 x 42.0     702.2      5
+fakeram_256x64    remap-cache way         12     16.72 x 42.0     702.2      5
 fakeram7_256x34   tag record              4      8.93 x 42.0      375.1      5
 fakeram_256x128   page buffer             2      16.72 x 84.0     1,404.5    9
 fakeram7_2048x39  second-level way        2      20.33 x 166.6    3,387.0    9
 ================  ======================  =====  ===============  =========  =====
 
-The counts are for ``REMAP_WAYS`` = 4, which gives 24 macros. Every macro has
+The counts are for ``REMAP_WAYS`` = 3, which gives 20 macros. Every macro has
 its pins on the west edge on M4, and its supply pins on M4.
 
 The kit gives a typical view only, with a clock-to-output of about 220 ps and
@@ -376,14 +397,39 @@ project. A write replaces the word and returns the old word on ``rd_out``, and
 depends on read-before-write, which the design assumes of the macro.
 
 
-Sizing parameter
-----------------
+Sizes
+-----
 
 ``REMAP_WAYS`` sets the number of remap-cache ways in each partition, from 3
-to 5, with 4 planned. Each way adds one ``fakeram_256x64`` and its decoder
-and compare. Throughput does not depend on it. The value is chosen at the
-first synthesis to bring the four partitions and the top nearest to 99,000
-placed cells. The value used for the block is set at first synthesis.
+to 5. Each way adds one ``fakeram_256x64`` with its decoder and compare, and
+throughput does not depend on it. The block is built with ``REMAP_WAYS`` = 3,
+the value that brings the four partitions and the top nearest to 99,000
+placed cells.
+
+The value was chosen from the first synthesis (``make cell-counts``), which
+gave 15,586, 16,057 and 16,553 cells per partition at 3, 4 and 5 ways and
+24,597 for the top. Placed at 4 ways before the clock tree and hold repair,
+the block held 4 x 17,642 + 32,139 = 102,707 cells, taps aside. The same
+growth gives about 100,000 cells at 3 ways and about 104,900 at 5.
+
+The first estimates of 21,000 cells per partition and 15,000 for the top are
+replaced by the measured counts below. A cell count is an estimate until the
+design is synthesized, so the planned size is corrected to what is measured,
+and the design is never padded or cut to meet the estimate.
+
+==============  ========  ===============  ===============  ===============
+level           estimate  first synthesis  placed           routed
+==============  ========  ===============  ===============  ===============
+``dmig_port``   21,000    15,586           16,967 (run 20)  19,487 (run 28)
+``dmig_top``    15,000    24,597           32,491 (run 21)  38,803 (run 30)
+total           99,000    86,941           100,359          116,751
+==============  ========  ===============  ===============  ===============
+
+Placed and routed counts leave out taps and fill. The top's RTL grew after
+the placed runs (27,582 cells at the synthesis that was routed), and hold
+buffers on the macro inputs and on the padded partition inputs add about
+2,500 cells per partition after placement, so the routed total is above the
+planned 99,000.
 
 
 Floorplan
@@ -393,79 +439,90 @@ Partition
 ~~~~~~~~~
 
 The outline is sized at 52% utilization (cells, taps and macros over the
-core) of the expected placed design, not of the first synthesis. The
-synthesized cell area is raised by the growth expected from scan, hold
-buffers at the 340 signal inputs of the macros, taps, the clock tree and
-repair, about 20%. The cell area below assumes an average synthesized cell of
-about 0.15 um2 and is an estimate until the first synthesis replaces it.
+core) of the expected placed design, not of the synthesis. The synthesized
+cell area is raised by the scan swap and by 20% for hold buffers at the macro
+inputs, taps, the clock tree and repair. The figures come from the synthesis
+at three ways.
 
-=========================================  ===============================
-item                                       value
-=========================================  ===============================
-macros, 4 x 702.2 + 375.1                  3,184 um2
-synthesized cells, 21,000 x 0.15           3,150 um2
-placed cells, 3,150 x 1.20                 3,780 um2
-placed total, 3,184 + 3,780                6,964 um2
-core at 52%, 6,964 / 0.52                  13,392 um2
-outline at 2:1, sqrt(2 x 13,392) = 163.7   164 x 82 um (13,448 um2)
-utilization of that outline                51.8%
-=========================================  ===============================
+==============================================  ===============================
+item                                            value
+==============================================  ===============================
+synthesized cells                               2,529 um2
+scan swap, 5,031 flops x 0.073                  367 um2
+placed cells, (2,529 + 367) x 1.20              3,475 um2
+macros, 3 x 702.2 + 375.1                       2,482 um2
+placed total, 3,475 + 2,482                     5,957 um2
+core at 52%, 5,957 / 0.52                       11,455 um2
+core, 151.632 x 75.60                           11,463 um2
+die with a 1.08 um margin                       153.792 x 77.76 um (1.98:1)
+==============================================  ===============================
 
-With 3 ways the macros take 2,482 um2 and with 5 ways 3,886 um2. The outline
-is derived again in the same way from the synthesized area once the value is
-set.
+The die width is a multiple of 0.864 um, so the middle of the south edge lies
+on the site and M5 track grid. Placed utilization was 48.8% before the clock
+tree and hold repair (run 20) and 50.8% after routing (run 28, 5,826 um2 of
+cells and macros).
 
-The ways form a bank of mirrored pairs. In each pair the west macro is
-mirrored so that its pins face east, the east macro keeps its pins on the
-west, and the shared channel between them holds the read registers, the
-correction and the compare for both. With an odd number of ways the last way
-faces a channel of its own. Two pairs with channels of 20 um make a bank 106.9
-um wide and 42 um tall, and every macro keeps a halo of 2 um. The tag record
-sits at the south edge beside the completion path. The bank and the tag record
-are both 42 um tall, so they cannot share a column within the 82 um height,
-and the tag record is placed outside the bank's width. Spare cells and routing
-room are kept beside the ways' write path for the late change.
+The ways form a bank in the middle of the die, centred in height. Their pins
+lie on one edge, so the first two ways are mirrored (MY, then R0) to face one
+shared channel, and the third (MY) faces a channel of its own on its east
+side. Each channel is 20 um wide and keeps 16 um of rows between the 2 um
+halos, because shorter rows get no tap cells. The channels hold the macro
+input registers, the correction and the compare. The bank is 3 x 16.72 + 2 x
+20 = 90.2 um wide and 42 um tall. The tag record sits in the south-east
+corner, flush with both core edges and with its pins facing west. The bank
+and the tag record are both 42 um tall, so they cannot share a column within
+the 75.6 um core height, and the tag record lies outside the bank's width.
+
+The south 12 um of each way channel is held to 50% cell density and holds a
+cluster of 40 spare gates with their inputs tied low, kept for the late
+change on the write path.
 
 The partition has 104 pins on the north edge (the host request and
 completion) and 246 on the south edge (fabric, links to the top, clock,
-reset and test). ``clk`` is placed on the south edge at the point that
-balances the top and partition trees, at the same place in every placement.
-Signals route on M1 to M6 and the supply pins are on M6.
+reset and test), all on M5. ``clk`` is placed at the middle of the south
+edge, at the same place in every placement. Signals route on M1 to M6 and
+the supply pins are on M6.
 
 Top
 ~~~
 
-The four partitions abut the north edge, west to east, with channels of 10
-um, within the limit of 12 um. A column at the west end holds the two
-second-level ways as a mirrored pair facing their lookup logic. The width
-follows from the row:
+The four partitions abut the north core edge, west to east. Their pitch is a
+multiple of 0.432 um, so every copy lies on the same site and M5 track grid.
+A column at the west end holds the two second-level ways as a mirrored pair
+around a 22 um channel for their lookup logic. The width follows from the
+row:
 
-===============================================  =============
+===============================================  =================
 item                                             value
-===============================================  =============
-second-level column, 2 x 20.33 macros + 24.3     65 um
-partitions, 4 x 164                              656 um
-channels, 3 x 10                                 30 um
-row                                              751 um
-outline width with end margins                   760 um
-outline height at 3:1, 760 / 3                   253 um
-band south of the partitions, 253 - 82           171 um
-===============================================  =============
+===============================================  =================
+second-level column, 2 x 20.33 + 22 = 62.7       65 um
+partitions, 4 x 153.792                          615.168 um
+pitch                                            164.160 um
+channels, 3 x 10.368                             31.104 um
+east end of the row (core edge at 1.08 um)       712.368 um
+die width with the east margin                   718.848 um
+die height at 3:1                                239.76 um
+band south of the partitions                     159.84 um
+===============================================  =================
 
-The outline is set by the row and the aspect ratio, not by the top's
-area. The core is 192,280 um2, of which the partitions take 4 x 13,448 =
-53,792 um2. The top's macros take 2 x 3,387.0 + 2 x 1,404.5 = 9,583 um2 and
-its cells about 15,000 x 0.15 x 1.20 = 2,700 um2. The top fills about 8.9%
-of the remaining 138,488 um2.
+The channels between partitions are 10.37 um, within the limit of 12 um, and
+are closed to cells because their rows are too short for taps. The outline
+is set by the row and the aspect ratio, not by the top's area. The core is
+716.688 x 237.6 um (170,285 um2), of which the partitions take 4 x 11,958.9
+= 47,836 um2. In the routed top (run 30) the partitions and the top's
+macros take 57,418 um2 of the 64,589 um2 of cells and macros, so the top's
+own cells and macros fill about 14% of the 122,450 um2 beside the
+partitions.
 
-The southwest corner holds the clock and APB pins, the APB register file, the
-command queue, the reset synchronizers and the sequencer. The page buffers
-and the copy engine lie southwest of the centre beside the copy pins, and the
-table unit sits next to the second-level ways and the table pins. Each port's
-fabric pins and south registers lie under its partition. Broadcasts, misses,
+The page buffers form a mirrored pair on the south edge west of the centre,
+beside the copy pins. The southwest corner holds the clock and reset pins,
+the APB register file, the command queue, the reset synchronizers and the
+sequencer, and the APB pins lie on the west edge near that corner. The table
+unit sits next to the second-level ways and the table pins. Each port's
+fabric pins and south registers lie under its partition, and each host pin
+lies straight above the partition pin that it feeds. Broadcasts, misses,
 fills and drain reports run east to west in the band just south of the
-partitions. Signals over the partitions use M7 only, and M8 and M9 carry
-power alone.
+partitions. Signals route on M1 to M7, and M8 and M9 carry power alone.
 
 ======================================  =====  ===============================
 pins                                    count  place
@@ -474,61 +531,88 @@ hreq<i>, hcpl<i>                        416    north, over partition i
 freq<i>, fcpl<i>                        416    south, under partition i
 cp\_                                    322    south, southwest of the centre
 tbl\_                                   326    south, west of the centre
-apb\_, clk, pclk, rst_n, prst_n         86     southwest corner
-scan_en, test_mode, scan_in, scan_out   22     south, west half
+clk, pclk, rst_n, prst_n                4      southwest corner
+apb\_                                   82     west edge, near the southwest
+                                               corner
+scan_en, test_mode, scan_in, scan_out   22     south, at the west end
 ======================================  =====  ===============================
 
 
 Clocking
 --------
 
-The clock enters at the southwest corner. A top trunk runs to the centre of
-the band south of the partitions and splits as a balanced binary tree to the
-four partition clock pins. The distance from the corner to the farthest
-partition pin is about 410 um east and 160 um north to the centre of the band,
-and about 260 um more to the far pin, or about 830 um. The trunk is built from
-LVT or SLVT ``BUFx12f`` and ``BUFx16f`` on M6 and M7 under a non-default rule,
-and the tree builder is given that layer's resistance, about 45 ps per 100 um
-at SS against about 60 on M4 and M5. The trunk thus takes about 375 ps.
+The clock enters at the southwest corner. The top's tree runs from there to
+the four partition clock pins, which sit at the middle of each partition's
+south edge, and to the top's own sinks. The farthest partition pin is about
+640 um east and 160 um north of the corner. Both levels build their trees
+with the tree builder from SLVT buffers of ``BUFx4`` to ``BUFx16f``. Its wire
+estimate is set to the layer that carries most of the tree (M6 at the top,
+M5 in the partition), because the platform's default clock wire is nearly
+three times as resistive. The top's tree is balanced against the insertion
+delay that the partition's timing model carries, so the top's registers and
+the partitions' registers are clocked together.
+
+The macro clock pins load like about fifty flops each. They are taken off the
+net before the tree is built, and each then gets its own ``BUFx8`` beside the
+nearest leaf buffer that reaches ``clk`` through buffers alone, fed from that
+buffer's input. A leaf behind a clock gate would stop the macro's clock with
+the gate. The partition's tree may copy a clock gate, which removes a buffer
+level behind the gates.
 
 ========================================  ======
 insertion budget at SS with 5% derate     ps
 ========================================  ======
-top trunk to partition clock pin          380
+top pin to partition clock pin            380
 partition clock pin to any sink           170
 margin                                    50
 limit                                     600
 ========================================  ======
 
-The skew across partitions and top is at most 100 ps, measured flat. The
-top's own sinks, most of them in the southwest, are clocked from a branch
-taken at the trunk's far end rather than from a delay branch near the root. A
-branch built from cells and matched at SS runs about 40% faster at FF, which
-would open about 150 ps of skew against the wire-dominated trunk at the fast
-corner.
+The budget was derived for a trunk of large buffers on M6 and M7 under a
+non-default rule. The built tree meets it without that trunk. The routed
+levels, extracted and timed at SS with the derates, give the following
+(runs 28 and 30, flat rows from run 31). The rows that end at a macro rest on
+the macros' clock pin load from their typical-only view and are estimates.
 
-Paths between top and partitions run flop to flop. Their common clock path
-ends at the split at the trunk's far end, and common-path pessimism is
-removed up to there. Past the split each side has up to about 290 ps of clock
-path (120 ps of branch and 170 ps in the partition), so the 5% derate costs
-up to about 0.05 x (290 + 290) = 29 ps of hold, plus 8 ps of uncertainty.
-These paths get hold buffers sized for that, at SS and at FF. The
-figures are estimates before the clock tree is built.
+================================================  ================  ======
+measure                                           result            limit
+================================================  ================  ======
+insertion, partition pin to its registers         150.8 to 164.4    170
+insertion, partition pin to its macros            165.3 to 168.7    170
+insertion, top pin to a partition pin             255.3 to 263.7    380
+insertion, top pin to any register, flat          380.3 to 420.6    600
+insertion, top pin to any macro, flat             350.3 to 424.7    600
+spread of register arrivals, flat                 40.3              100
+spread of register and macro arrivals, flat       74.4              100
+================================================  ================  ======
+
+All figures are in ps. Paths between top and partitions run flop to flop.
+The top's tree of large buffers and long wires and the partition's tree of
+small buffers and gates scale differently from SS to FF, and at FF the
+partition's registers are clocked later against the top's mean arrival than
+at SS. The host inputs run from the top's pins straight into a partition,
+where the top has no cell to pad. The partition's clock and routing stages
+therefore repair hold as if every input could arrive 40 ps before its mean
+clock arrival. The constraints and the partition's views keep the least
+delay of 0 ps, and flat timing across both levels is the check. Run 31 gives
++26.27 ps of setup at SS and +7.32 ps of hold at SS and FF. These figures
+include paths at the macros and are estimates.
 
 
 Power grid
 ----------
 
-Both levels have M1 and M2 rails and M5 and M6 straps. The M5 straps cross
-the macros and connect to their M4 supply pins. The partition's supply pins
-are on M6. The top adds M7 straps over the partitions, which connect to
-those pins, and a mesh on M8 and M9.
+Both levels have M1 and M2 rails and M5 and M6 straps at a pitch of 4.32 um.
+The M5 straps cross the macros and connect to their M4 supply pins. The
+partition's M6 straps are its supply pins. The top adds M7 straps over the
+whole die, which land on the partitions' M6 pins, and a mesh of M8 and M9
+straps at a 20 um pitch, whose M9 straps are the top's supply pins.
 
 The static IR drop limit of 3% of the supply per rail is split between the
 levels, since their drops add: 1.0% inside the partition and 2.0% at the top.
 For the analysis each ``fakeram_256x64`` and ``fakeram7_256x34`` draws 5 mW
 and each ``fakeram_256x128`` and ``fakeram7_2048x39`` 9 mW. The macros of a
-partition draw 25 mW and those of the top 36 mW. The cells' power comes from
+partition draw 20 mW and those of the top 36 mW. The cells' power comes from
 the workload run's activity.
 
 

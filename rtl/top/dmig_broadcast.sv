@@ -73,7 +73,6 @@ module dmig_broadcast (
 
   localparam int COMMIT_DONE_DELAY = 6;
 
-  // commit written at edge 5 in every partition and answered one edge later. A reset
   // the checks start once reset has been held here for eight cycles, because flops start
   // at random and the reset tree can pass a short false reset before the real one arrives
   logic [3:0] reset_cycles = 4'd0;
@@ -88,6 +87,7 @@ module dmig_broadcast (
       checks_armed <= 1'b1;
   end
 
+  // commit written at edge 5 in every partition and answered one edge later. A reset
   // inside the window cancels the answer, so the check needs reset high throughout.
   commit_answered : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     $past(commit_valid, COMMIT_DONE_DELAY)
