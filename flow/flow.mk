@@ -19,6 +19,27 @@ LIB_FILES = $(foreach vt,LVT RVT SLVT,\
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICGx*DC*
 DONT_USE = $(LAYOUT_DONT_USE) SDF*
 
+# the fast corner, for hold from the clock tree on
+FAST_LIB_FILES = $(foreach vt,LVT RVT SLVT,\
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+
+# cell layouts for the GDS, and the platform's layer map; the kit's macros have a LEF view only
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+
+# the typical corner, for the partition's third timing model
+TYPICAL_LIB_FILES = $(foreach vt,LVT RVT SLVT,\
+  $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+
 # levels
 PORT = $(BUILD)/dmig_port
 TOP = $(BUILD)/dmig_top
@@ -28,7 +49,7 @@ TOP_RTL = $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 PORT_MACROS = fakeram_256x64 fakeram7_256x34
 TOP_MACROS = fakeram_256x128 fakeram7_2048x39
-PORT_VIEWS = $(PORT)/place.lef $(PORT)/place_ss.lib
+PORT_VIEWS = $(PORT)/final.lef $(PORT)/final_slow.lib $(PORT)/final_fast.lib $(PORT)/final_typical.lib
 
 FLOW_COMMON = flow/platform.tcl
 FLOW_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(PNR_THREADS) \
@@ -73,7 +94,8 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 	@$(SYNTH_SUMMARY) $(@D)/synth.log
 
 # layout stages, one script and one database each
-# arguments: level, build folder, constraints, macro views (LEF, then Liberty), further inputs of the floorplan and of the chains
+# arguments: level, build folder, constraints, macro views (LEF, then Liberty), further inputs of the floorplan and of the chains,
+# the macros' fast Liberty, and the GDS of hardened blocks
 define layout_stages
 $(2)/floorplan.inputs: $(2)/synth.v $(3) $(FLOW_COMMON) flow/floorplan.tcl $(foreach f,settings macros pins grid,flow/$(1)/$(f).tcl) $(6) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(LIB_FILES) $(LAYOUT_DONT_USE) $(4) $(5) $(PNR_THREADS))
@@ -83,10 +105,28 @@ $(2)/gplace.inputs: $(2)/scan.odb $(3) flow/global_place.tcl flow/scan_stitch.tc
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
 $(2)/place.inputs: $(2)/gplace.odb $(3) flow/detail_place.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
+$(2)/cts.inputs: $(2)/place.odb $(3) flow/clock_tree.tcl flow/boundary_hold.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
+	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8) $(PNR_CLOCK_TREE_ARGS_$(1)))
+$(2)/route.inputs: $(2)/cts.odb $(3) flow/route.tcl flow/boundary_hold.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
+	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8))
+$(2)/final.inputs: $(2)/route.odb $(3) flow/final.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
+	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8))
+$(2)/gds.inputs: $(2)/final.def flow/gds.py $(9) FORCE
+	$$(call content_stamp,$(TECH_LEF) $(CELL_LEFS) $(4) $(GDS_FILES))
+
+$(2)/final.gds: $(2)/gds.inputs
+	@echo "$(1): gds"
+	@$(PYTHON_EXE) flow/gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(4) \
+	--gds $(GDS_FILES) $(if $(9),--block $(9)) --allow-empty fakeram $(2)/final.def $$@ > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+
+# every stage writes its DEF beside its database
+$(2)/%.def: $(2)/%.odb ;
 
 $(2)/%.odb: $(2)/%.inputs
 	@echo "$(1): $$*"
 	@$(FLOW_ENV) LEVEL=$(1) RESULTS_DIR=$(2) SDC_FILE=$(3) MACRO_LEFS="$(4)" MACRO_LIBS="$(5)" \
+	$$(if $$(filter $$*,$(CORNER_STAGES)),FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(8)") \
+	CLOCK_TREE_ARGS="$(PNR_CLOCK_TREE_ARGS_$(1))" \
 	$$(PNR) -log $(2)/$$*.log flow/$$(STAGE_SCRIPT_$$*).tcl > /dev/null || { tail -20 $(2)/$$*.log; exit 1; }
 endef
 
@@ -94,37 +134,56 @@ STAGE_SCRIPT_floorplan = floorplan
 STAGE_SCRIPT_scan = scan_swap
 STAGE_SCRIPT_gplace = global_place
 STAGE_SCRIPT_place = detail_place
+STAGE_SCRIPT_cts = clock_tree
+STAGE_SCRIPT_route = route
+STAGE_SCRIPT_final = final
+
+# stages that time and repair at both corners
+CORNER_STAGES = cts route final
 
 PORT_MACRO_LEFS = $(foreach m,$(PORT_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 PORT_MACRO_LIBS = $(foreach m,$(PORT_MACROS),$(KIT_LIBS)/$(m).lib)
-TOP_MACRO_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PORT)/place.lef
-TOP_MACRO_LIBS = $(foreach m,$(TOP_MACROS),$(KIT_LIBS)/$(m).lib) $(PORT)/place_ss.lib
+TOP_MACRO_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PORT)/final.lef
+TOP_MACRO_LIBS = $(foreach m,$(TOP_MACROS),$(KIT_LIBS)/$(m).lib) $(PORT)/final_slow.lib
+TOP_FAST_MACRO_LIBS = $(foreach m,$(TOP_MACROS),$(KIT_LIBS)/$(m).lib) $(PORT)/final_fast.lib
 
-$(eval $(call layout_stages,dmig_port,$(PORT),constraints/dmig_port.sdc,$(PORT_MACRO_LEFS),$(PORT_MACRO_LIBS),))
-$(eval $(call layout_stages,dmig_top,$(TOP),constraints/dmig_top.sdc,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(PORT_VIEWS),$(PORT)/scan_chains.rpt))
+$(eval $(call layout_stages,dmig_port,$(PORT),constraints/dmig_port.sdc,$(PORT_MACRO_LEFS),$(PORT_MACRO_LIBS),,,$(PORT_MACRO_LIBS),))
+$(eval $(call layout_stages,dmig_top,$(TOP),constraints/dmig_top.sdc,$(TOP_MACRO_LEFS),$(TOP_MACRO_LIBS),$(PORT_VIEWS),$(PORT)/scan_chains.rpt,$(TOP_FAST_MACRO_LIBS),$(PORT)/final.gds))
 
-# the placed partition's abstract and slow-corner model, which the top reads
-$(PORT)/views.inputs: $(PORT)/place.odb flow/views.tcl $(FLOW_COMMON) constraints/dmig_port.sdc FORCE
-	$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
+# the routed partition's abstract and one timing model a corner, each corner in a session of its own
+$(PORT)/views.inputs: $(PORT)/final.odb flow/views.tcl $(FLOW_COMMON) constraints/dmig_port.sdc FORCE
+	$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(LIB_FILES) $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES))
 $(PORT_VIEWS) &: $(PORT)/views.inputs
 	@echo "dmig_port: views"
-	@$(FLOW_ENV) LEVEL=dmig_port RESULTS_DIR=$(PORT) SDC_FILE=constraints/dmig_port.sdc VIEW_STAGE=place \
-	MACRO_LEFS="$(PORT_MACRO_LEFS)" MACRO_LIBS="$(PORT_MACRO_LIBS)" $(PNR) -log $(PORT)/views.log flow/views.tcl > /dev/null || { tail -20 $(PORT)/views.log; exit 1; }
+	@$(FLOW_ENV) LEVEL=dmig_port RESULTS_DIR=$(PORT) SDC_FILE=constraints/dmig_port.sdc VIEW_CORNER=slow \
+	MACRO_LEFS="$(PORT_MACRO_LEFS)" MACRO_LIBS="$(PORT_MACRO_LIBS)" $(PNR) -log $(PORT)/views_slow.log flow/views.tcl > /dev/null || { tail -20 $(PORT)/views_slow.log; exit 1; }
+	@$(FLOW_ENV) LIB_FILES="$(FAST_LIB_FILES)" LEVEL=dmig_port RESULTS_DIR=$(PORT) SDC_FILE=constraints/dmig_port.sdc VIEW_CORNER=fast \
+	MACRO_LEFS="$(PORT_MACRO_LEFS)" MACRO_LIBS="$(PORT_MACRO_LIBS)" $(PNR) -log $(PORT)/views_fast.log flow/views.tcl > /dev/null || { tail -20 $(PORT)/views_fast.log; exit 1; }
+	@$(FLOW_ENV) LIB_FILES="$(TYPICAL_LIB_FILES)" LEVEL=dmig_port RESULTS_DIR=$(PORT) SDC_FILE=constraints/dmig_port.sdc VIEW_CORNER=typical \
+	MACRO_LEFS="$(PORT_MACRO_LEFS)" MACRO_LIBS="$(PORT_MACRO_LIBS)" $(PNR) -log $(PORT)/views_typical.log flow/views.tcl > /dev/null || { tail -20 $(PORT)/views_typical.log; exit 1; }
 
 # targets
-.PHONY: synth-port floorplan-port scan-port gplace-port place-port views-port
-.PHONY: synth-top floorplan-top scan-top gplace-top place-top flow-ci cell-counts
+.PHONY: synth-port floorplan-port scan-port gplace-port place-port cts-port route-port final-port gds-port views-port
+.PHONY: synth-top floorplan-top scan-top gplace-top place-top cts-top route-top final-top gds-top flow-ci cell-counts
 synth-port: $(PORT)/synth.v
 floorplan-port: $(PORT)/floorplan.odb
 scan-port: $(PORT)/scan.odb
 gplace-port: $(PORT)/gplace.odb
 place-port: $(PORT)/place.odb
+cts-port: $(PORT)/cts.odb
+route-port: $(PORT)/route.odb
+final-port: $(PORT)/final.odb
+gds-port: $(PORT)/final.gds
 views-port: $(PORT_VIEWS)
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 scan-top: $(TOP)/scan.odb
 gplace-top: $(TOP)/gplace.odb
 place-top: $(TOP)/place.odb
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
 # the continuous-integration part of the flow: the partition through global placement
 flow-ci: gplace-port
@@ -139,3 +198,28 @@ cell-counts: $(PORT)/synth.v $(TOP)/synth.v
 	done
 	@printf 'dmig_port: '; $(COUNT_CELLS) $(PORT)/synth.v
 	@printf 'dmig_top: '; $(COUNT_CELLS) $(TOP)/synth.v
+
+# flat timing of the routed levels, each partition copy with its own extraction
+FLAT_MACRO_LEFS = $(PORT_MACRO_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+FLAT_MACRO_LIBS = $(PORT_MACRO_LIBS) $(foreach m,$(TOP_MACROS),$(KIT_LIBS)/$(m).lib)
+$(TOP)/flat.inputs: $(TOP)/final.odb $(PORT)/final.odb constraints/dmig_top.sdc flow/flat_timing.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
+$(TOP)/flat_slack.rpt: $(TOP)/flat.inputs
+	@echo "dmig_top: flat timing"
+	@$(FLOW_ENV) RESULTS_DIR=$(TOP) BLOCK_RESULTS_DIR=$(PORT) SDC_FILE=constraints/dmig_top.sdc \
+	MACRO_LEFS="$(FLAT_MACRO_LEFS)" MACRO_LIBS="$(FLAT_MACRO_LIBS)" FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
+	$(PNR) -log $(TOP)/flat.log flow/flat_timing.tcl > /dev/null || { tail -20 $(TOP)/flat.log; exit 1; }
+
+.PHONY: flat-timing
+flat-timing: $(TOP)/flat_slack.rpt
+
+# pictures of a level's layout, drawn by KLayout from its DEF
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS)
+
+$(PORT)/%.png: $(PORT)/%.def flow/pictures.py
+	$(PYTHON_EXE) flow/pictures.py $@ $< $(PICTURE_LEFS) $(PORT_MACRO_LEFS)
+$(TOP)/%.png: $(TOP)/%.def flow/pictures.py
+	$(PYTHON_EXE) flow/pictures.py $@ $< $(PICTURE_LEFS) $(TOP_MACRO_LEFS)
+
+.PHONY: pictures
+pictures: $(foreach stage,place final,$(PORT)/$(stage).png $(TOP)/$(stage).png)

@@ -8,11 +8,19 @@ foreach lef $::env(CELL_LEFS) {
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+# slow corner alone up to placement, slow and fast from the clock tree on
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(FAST_MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 set_dont_use $::env(DONT_USE)
@@ -69,9 +77,24 @@ proc check_constraints {report} {
   set channel [open $report]
   set text [read $channel]
   close $channel
-  set gaps [regexp -all -inline -line {^Warning: There (?:is|are) [0-9]+ .*$} $text]
+  # once port delays follow the tree, the layout tool lists inputs that drive nothing as
+  # unconstrained endpoints (unused bits of tbl_rdata and apb_pwdata), which are no paths at all
+  set gaps {}
+  set listing ""
+  foreach line [split $text \n] {
+    if {[regexp {^Warning: There (?:is|are) [0-9]+ (.*)$} $line -> listing]} {
+      lappend gaps $line
+    } elseif {$listing eq "unconstrained endpoints." && [regexp {^\s+(\S+)$} $line -> name]} {
+      set port [[ord::get_db_block] findBTerm $name]
+      if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
+        continue
+      }
+      lappend gaps "  $name"
+    }
+  }
+  set gaps [lsearch -all -inline -not -regexp $gaps {^Warning: There (?:is|are) [0-9]+ unconstrained endpoints.$}]
   if {[llength $gaps]} {
-    error "constraints leave paths open: [join $gaps {, }]"
+    error "constraints leave paths open: [join [lrange $gaps 0 9] {, }]"
   }
 }
 
@@ -118,4 +141,26 @@ proc check_macros {} {
     }
     lappend macros $inst
   }
+}
+
+# insertion delay of the latest corner to every register, macro and partition clock pin
+proc report_insertion {file} {
+  set arrivals {}
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set kind registers
+      switch -glob [get_property [$pin instance] ref_name] {
+        fakeram* { set kind macros }
+        dmig_* { set kind partitions }
+      }
+      dict lappend arrivals "[get_name $clock] $kind" [get_property $pin arrival_max_rise]
+    }
+  }
+  set channel [open $file w]
+  dict for {kind values} $arrivals {
+    if {![llength $values]} continue
+    set values [lsort -real $values]
+    puts $channel [format "%s %d insertion %.1f to %.1f spread %.1f" $kind [llength $values] [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+  }
+  close $channel
 }

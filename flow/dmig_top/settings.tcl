@@ -1,12 +1,12 @@
 # floorplan
-set die_width 760.32
-set die_height 253.26
+set die_width 718.848
+set die_height 239.76
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_halo 2.0
 set write_abstract 0
 set west_column 65.0
-set partition_pitch 174.528
+set partition_pitch 164.16
 set l2_channel 22.0
 set buffer_channel 20.0
 set buffer_x 270.0
@@ -23,6 +23,7 @@ set pin_layer_horizontal M4
 
 # placement
 set place_density 0.60
+set test_constants {scan_en test_mode}
 
 # scan chains per clock as {scan_in scan_out} pairs, the first eight through the partitions
 set scan_domains {
@@ -46,3 +47,19 @@ for {set k 0} {$k < 8} {incr k} {
   set pin [expr {$k % 2}]
   dict set scan_blocks "scan_in\[$k\]" [list u_port[expr {$k / 2}] "scan_in\[$pin\]" "scan_out\[$pin\]" [dict get $block_chains "scan_in\[$pin\]"]]
 }
+
+# clock tree
+# the trunk from the south-west pins to the partitions is about 800 um, so it is built from
+# the largest fast buffers and timed at the resistance of M6
+set clock_wire_layer M6
+set clock_tree_options {
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL
+}
+set clock_macro_buffer BUFx8_ASAP7_75t_SL
+set clock_macro_reach 30
+set hold_margin 10
+set boundary_hold_margin 0
+set route_adjustments {}
+
+# fill
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
