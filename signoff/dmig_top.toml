@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/dmig_top/synth.v"
-def = "build/dmig_top/place.def"
+def = "build/dmig_top/final.def"
+gds = "build/dmig_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -39,8 +40,9 @@ model = ["sim/macros/fakeram7_256x34.sv"]
 
 [[macro]]
 name = "dmig_port"
-lef = "build/dmig_port/place.lef"
-lib = { slow = "build/dmig_port/place_ss.lib" }
+lef = "build/dmig_port/final.lef"
+gds = "build/dmig_port/final.gds"
+lib = { slow = "build/dmig_port/final_slow.lib", typical = "build/dmig_port/final_typical.lib", fast = "build/dmig_port/final_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
