@@ -3,3 +3,4 @@ include flow/flow.mk
 include tools/equiv.mk
 include ci.mk
 -include model/model.mk
+-include checks/checks.mk

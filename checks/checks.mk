@@ -1,0 +1,95 @@
+# the specification's targets that sign-off does not measure
+INSERTION_LIMIT_PS = 600
+SKEW_LIMIT_PS = 100
+SLVT_LIMIT_PCT = 35
+IR_LIMIT_PCT = 3
+CHANNEL_MAX_UM = 12
+PORT_ASPECT = 2
+TOP_ASPECT = 3
+PORT_TOP_LAYER = M6
+TOP_SIGNAL_LAYER = M7
+TOP_SUPPLY_LAYER = M9
+
+# tolerances, derived in checks/README.rst
+ASPECT_TOLERANCE_PCT = 10
+PORT_UTILIZATION_PCT = 52
+PORT_UTILIZATION_TOLERANCE_PCT = 2
+
+CHECKS = $(BUILD)/checks
+CHECK_THREADS ?= 4
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+NETLIST_SIM ?= tools/hooks/netlist_sim
+CHECK_PORT_MACRO_LEFS = $(foreach m,$(PORT_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+CHECK_TOP_MACRO_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+CHECK_MACRO_LIBS = $(foreach m,$(PORT_MACROS) $(TOP_MACROS),$(KIT_LIBS)/$(m).lib)
+IR_REPORTS = $(BUILD)/signoff/dmig_port/report.json=build/dmig_port/final.def $(BUILD)/signoff/dmig_top/report.json=build/dmig_top/final.def
+
+# checks of the routed databases, which never start the flow
+.PHONY: check-scan-port check-scan-top check-targets check-cases checks
+check-scan-port:
+	@CELL_MODELS=$(CELL_MODELS) NETLIST_SIM=$(NETLIST_SIM) SIM_THREADS=$(CHECK_THREADS) checks/scan_shift.sh dmig_port $(PORT)/final.v $(PORT)/scan_chains.rpt $(CHECKS)/scan_port
+
+check-scan-top:
+	@CELL_MODELS=$(CELL_MODELS) NETLIST_SIM=$(NETLIST_SIM) SIM_THREADS=$(CHECK_THREADS) checks/scan_shift.sh dmig_top $(TOP)/final.v $(TOP)/scan_chains.rpt $(CHECKS)/scan_top \
+	dmig_port=$(PORT)/final.v=$(PORT)/scan_chains.rpt
+
+check-targets: PNR_THREADS = $(CHECK_THREADS)
+check-targets:
+	@PNR="$(PNR)" PORT_DIR=$(PORT) TOP_DIR=$(TOP) SDC_FILE=constraints/dmig_top.sdc SIGNOFF_MODE=func \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(CHECK_PORT_MACRO_LEFS) $(CHECK_TOP_MACRO_LEFS)" \
+	PORT_MACRO_LEFS="$(CHECK_PORT_MACRO_LEFS)" TOP_MACRO_LEFS="$(CHECK_TOP_MACRO_LEFS)" \
+	LIB_FILES="$(LIB_FILES)" MACRO_LIBS="$(CHECK_MACRO_LIBS)" \
+	INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_REPORTS="$(IR_REPORTS)" CHANNEL_MAX_UM=$(CHANNEL_MAX_UM) \
+	PORT_ASPECT=$(PORT_ASPECT) TOP_ASPECT=$(TOP_ASPECT) ASPECT_TOLERANCE_PCT=$(ASPECT_TOLERANCE_PCT) \
+	PORT_UTILIZATION_PCT=$(PORT_UTILIZATION_PCT) PORT_UTILIZATION_TOLERANCE_PCT=$(PORT_UTILIZATION_TOLERANCE_PCT) \
+	PORT_TOP_LAYER=$(PORT_TOP_LAYER) TOP_SIGNAL_LAYER=$(TOP_SIGNAL_LAYER) TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER) \
+	checks/targets.sh $(CHECKS)/targets
+
+checks: check-scan-port check-scan-top check-targets
+
+# bad inputs
+check-cases:
+	@tests/cases/checks/run.sh $(CHECKS)/cases $(sort $(wildcard tests/cases/checks/*.sed))
+
+# full sign-off, every step run even after a failure
+SIGNOFF_THREADS ?= 4
+SIGNOFF_SETTINGS = SYNTH_THREADS=$(SIGNOFF_THREADS) PNR_THREADS=$(SIGNOFF_THREADS)
+SIGNOFF_STEPS = build-port build-top signoff-port signoff-top scan-port scan-top targets xcheck
+
+.PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff:
+	@mkdir -p $(CHECKS); : > $(CHECKS)/signoff_summary.txt; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory signoff-step-$$step $(SIGNOFF_SETTINGS) > $(CHECKS)/signoff_$$step.log 2>&1; status=$$?; \
+	  tail -n 30 $(CHECKS)/signoff_$$step.log; \
+	  if [ $$status -eq 0 ]; then result=passed; else result=FAILED; failed=$$((failed + 1)); fi; \
+	  printf '%-14s %-8s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(CHECKS)/signoff_summary.txt; \
+	done; \
+	echo "== summary"; cat $(CHECKS)/signoff_summary.txt; \
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-step-build-port:
+	@$(MAKE) --no-print-directory final-port gds-port views-port
+signoff-step-build-top:
+	@$(MAKE) --no-print-directory final-top gds-top
+
+# only a PASS verdict counts, because OPEN leaves the level unsigned
+define signoff_level
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) > $(CHECKS)/signoff_$(1).log 2>&1; status=$$?; \
+	tail -n 40 $(CHECKS)/signoff_$(1).log; \
+	grep -q '^SIGNOFF PASS' $(CHECKS)/signoff_$(1).log || { echo "$(1): no SIGNOFF PASS (exit $$status)"; exit 1; }
+endef
+signoff-step-signoff-port:
+	$(call signoff_level,dmig_port)
+signoff-step-signoff-top:
+	$(call signoff_level,dmig_top)
+
+signoff-step-scan-port: check-scan-port
+signoff-step-scan-top: check-scan-top
+signoff-step-targets: check-targets
+signoff-step-xcheck:
+	@tests/xcheck/run.sh

@@ -1,0 +1,3 @@
+# target check-scan-port
+# env NETLIST_SIM=tools/hooks/absent
+# expect no simulator hook

@@ -1,0 +1,3 @@
+# target check-scan-top
+# remove dmig_port/final.v
+# expect missing build
