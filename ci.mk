@@ -1,16 +1,19 @@
 CI_THREADS ?= 4
+# the sign-off runs spread mutants and gate runs over more cores than the flow's pinned count
+CI_SIGNOFF_JOBS ?= 12
 CI_LOGS = $(BUILD)/ci
 comma := ,
 
-# mutants join the function checks once the bench passes
-CI_MUTANTS ?= 0
-CI_FUNCTION = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+# mutants join the function checks once the bench passes, coverage from RTL freeze on
+CI_MUTANTS ?= 1
+CI_COVERAGE ?= 1
+CI_FUNCTION = lock,design,bench$(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # the top's early check runs on its synthesized netlist, or on its placed DEF if given here
 CI_TOP_EARLY ?= $(TOP)/synth.v
 
 # the four-state check runs when present, and is required once set to "required"
-CI_XCHECK ?= optional
+CI_XCHECK ?= required
 
 CI_STEPS = tools function-port function-top flow-port flow-top early-port early-top equiv-port \
   floorplan-port floorplan-top floorplan-cases xcheck
@@ -52,7 +55,7 @@ ci-tools:
 # a verdict line must close the run, and the lock must really have been compared
 define ci_signoff
 	@mkdir -p $(CI_LOGS)
-	@signoff run signoff/$(1).toml -j $(CI_THREADS) $(2) --out $(3) > $(CI_LOGS)/$(notdir $(3)).log 2>&1; status=$$?; \
+	@signoff run signoff/$(1).toml -j $(CI_SIGNOFF_JOBS) $(2) --out $(3) > $(CI_LOGS)/$(notdir $(3)).log 2>&1; status=$$?; \
 	cat $(CI_LOGS)/$(notdir $(3)).log; \
 	grep -q '^SIGNOFF ' $(CI_LOGS)/$(notdir $(3)).log || { echo "ci: no verdict from signoff"; exit 1; }; \
 	grep -q '^PASS *lock ' $(CI_LOGS)/$(notdir $(3)).log || { echo "ci: the locked limits were not compared"; exit 1; }; \

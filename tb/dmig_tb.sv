@@ -444,7 +444,29 @@ module dmig_tb;
   localparam int PRIVATE_PAGES = 48;
   localparam int SHARED_PAGES = 8;
   localparam int CROWDED_PAGES = 4;
+  localparam int VARIED_PAGES = 8;
+  bit [21:0] next_extra = 22'h0c0000;
+  bit varied_traffic = 0;
   int refused_pushes = 0;
+
+  // errors that the macro models place, from the same plusargs
+  bit single_errors = 0;
+  bit double_errors = 0;
+  bit parity_errors = 0;
+  bit [15:0] single_tag = 16'h5a3c;
+  bit [15:0] double_tag = 16'h3c5a;
+  bit [14:0] parity_tag = '0;
+
+  initial begin
+    single_errors = $value$plusargs("ram_single_tag=%h", single_tag);
+    double_errors = $value$plusargs("ram_double_tag=%h", double_tag);
+    parity_errors = $value$plusargs("l2_parity_tag=%h", parity_tag);
+  end
+
+  bit [15:0] corrected_seen [4];
+  bit [15:0] uncorrectable_seen [4];
+  bit [31:0] misses_seen [4];
+  bit [15:0] parity_seen;
   bit abandoned_sure = 0;
   bit abandoned_maybe = 0;
 
@@ -661,6 +683,45 @@ module dmig_tb;
       return 22'h014000 + 22'(port * 16 + index);
     endfunction
 
+    // Pages whose hpn and dpn bits take both values at every port. Pairs
+    // of pages hold complementary bits.
+    static function bit [31:0] page_mix(int port, int index);
+      bit [31:0] mix;
+      mix = 32'(port * 64 + index / 2 + 1) * 32'h9e3779b1;
+      mix ^= mix >> 15;
+      mix *= 32'h85ebca6b;
+      mix ^= mix >> 13;
+      return mix;
+    endfunction
+
+    static function bit [23:0] varied_hpn(int port, int index);
+      bit [23:0] hpn;
+      hpn = page_mix(port, index)[23:0];
+      return index % 2 == 0 ? hpn : ~hpn;
+    endfunction
+
+    static function bit [21:0] varied_dpn(int port, int index);
+      bit [19:0] low;
+      low = page_mix(port, index + 1000)[19:0];
+      return index % 2 == 0 ? {2'b10, low} : {2'b01, ~low};
+    endfunction
+
+    // pages that a test maps for itself, in their own dpn range
+    static function bit [21:0] extra_dpn();
+      next_extra++;
+      return next_extra;
+    endfunction
+
+    static function void map_page(int port, bit [23:0] hpn, bit [21:0] dpn);
+      if (model::mapped({2'(port), hpn}))
+        report_error($sformatf("bench: hpn %h of port %0d mapped twice", hpn, port));
+      model::map_initial({2'(port), hpn}, dpn);
+    endfunction
+
+    static function void map_extra(int port, bit [23:0] hpn);
+      map_page(port, hpn, extra_dpn());
+    endfunction
+
     static function bit [23:0] unmapped_hpn(int index);
       return {8'h30, 8'h01, 8'(index)};
     endfunction
@@ -681,6 +742,7 @@ module dmig_tb;
 
     static function void plan_pages();
       table_base = TABLE_PAGE;
+      next_extra = 22'h0c0000;
       for (int port = 0; port < 4; port++)
         for (int index = 0; index < PRIVATE_PAGES; index++)
           model::map_initial({2'(port), private_hpn(port, index)}, private_dpn(port, index));
@@ -691,6 +753,9 @@ module dmig_tb;
       for (int port = 0; port < 4; port++)
         for (int index = 0; index < CROWDED_PAGES; index++)
           model::map_initial({2'(port), crowded_hpn(index)}, crowded_dpn(port, index));
+      for (int port = 0; port < 4; port++)
+        for (int index = 0; index < VARIED_PAGES; index++)
+          map_page(port, varied_hpn(port, index), varied_dpn(port, index));
     endfunction
 
     // traffic helpers
@@ -706,6 +771,9 @@ module dmig_tb;
               random_pages[port].push_back(shared_hpn(index));
           for (int index = 0; index < CROWDED_PAGES; index++)
             random_pages[port].push_back(crowded_hpn(index));
+          if (varied_traffic)
+            for (int index = 0; index < VARIED_PAGES; index++)
+              random_pages[port].push_back(varied_hpn(port, index));
         end
         for (int index = 0; index < unmapped; index++)
           random_pages[port].push_back(unmapped_hpn(index));
@@ -880,12 +948,25 @@ module dmig_tb;
 
     // end of a run
 
+    static task read_counters();
+      bit [31:0] value;
+      for (int port = 0; port < 4; port++) begin
+        reg_read(PORT0_ECC + 12'(4 * port), value);
+        corrected_seen[port] = value[15:0];
+        uncorrectable_seen[port] = value[31:16];
+        reg_read(PORT0_MISS + 12'(4 * port), value);
+        misses_seen[port] = value;
+      end
+      reg_read(L2_PARITY, value);
+      parity_seen = value[15:0];
+    endtask
+
     static task check_counters();
       bit [31:0] value;
       for (int port = 0; port < 4; port++) begin
         int pages;
         reg_read(PORT0_ECC + 12'(4 * port), value);
-        if (value != 0)
+        if (value != 0 && !single_errors && !double_errors)
           report_error($sformatf("PORT%0d_ECC reads %h with no error placed", port, value));
         pages = 0;
         // A page first requested while its move holds the fence can be
@@ -898,7 +979,7 @@ module dmig_tb;
           report_error($sformatf("PORT%0d_MISS reads %0d after %0d pages were first requested", port, value, pages));
       end
       reg_read(L2_PARITY, value);
-      if (value != 0)
+      if (value != 0 && !parity_errors)
         report_error($sformatf("L2_PARITY reads %0d with no error placed", value));
       reg_read(12'h060, value);
       if (value != 0)
@@ -1004,6 +1085,10 @@ module dmig_tb;
         int port;
         port = random_below(4);
         push_one(port, crowded_hpn(random_below(CROWDED_PAGES)), free_page(), number);
+      end else if (shared && varied_traffic && chance(250)) begin
+        int port;
+        port = random_below(4);
+        push_one(port, varied_hpn(port, random_below(VARIED_PAGES)), free_page(), number);
       end else begin
         int port;
         port = random_below(4);
@@ -1102,6 +1187,7 @@ module dmig_tb;
     endtask
 
     static task test_stalls();
+      varied_traffic = 1;
       start_bench();
       latency_probe();
       fabric_latency(20, 200);
@@ -1121,6 +1207,7 @@ module dmig_tb;
     static task test_resets();
       int number;
       longint first[4];
+      varied_traffic = 1;
       start_bench();
       latency_probe();
       random_traffic(16, 1, 1, 600);
@@ -1227,6 +1314,19 @@ module dmig_tb;
         if (!sends_to.exists(moves[number].src) || !sends_to.exists(moves[number].dst))
           report_error($sformatf("round %0d: the write stream did not meet the fence", round));
       end
+
+      // a stream of reads across the commit, once in each fence slot
+      for (int round = 0; round < 2; round++) begin
+        longint start;
+        push_one(0, page, free_page(), number);
+        start = cycle;
+        while (moves[number].table_acked != moves[number].mask && cycle - start < 20000)
+          @(posedge clk);
+        for (int index = 0; index < 24; index++)
+          host_send(0, page, 12'(4 * index), 0, 0);
+        wait_moves_done();
+        wait_idle();
+      end
       finish_bench();
     endtask
 
@@ -1279,19 +1379,29 @@ module dmig_tb;
       if (rate < 1.0)
         report_error($sformatf("req_per_cycle %0.3f below 1.0 with a 128-cycle fabric round trip", rate));
 
-      // completions held until every id is out
-      for (int port = 0; port < 4; port++) begin
-        most_outstanding_ids[port] = 0;
-        fabric_hold[port] = 1;
+      // Completions held until every id is out, twice. Between the rounds
+      // the completions return with no request to take their ids at once,
+      // so every id must come back through the free list.
+      for (int round = 0; round < 2; round++) begin
+        if (round == 1) begin
+          traffic_off();
+          wait_idle();
+          random_traffic(32, 0, 0, 1024);
+        end
+        for (int port = 0; port < 4; port++) begin
+          most_outstanding_ids[port] = 0;
+          fabric_hold[port] = 1;
+        end
+        wait_cycles(700);
+        for (int port = 0; port < 4; port++) begin
+          $display("NOTE round %0d: port %0d had %0d ids outstanding", round, port, most_outstanding_ids[port]);
+          if (most_outstanding_ids[port] != 256)
+            report_error($sformatf("port %0d stopped at %0d of 256 ids with completions held", port,
+                                   most_outstanding_ids[port]));
+          fabric_hold[port] = 0;
+        end
+        wait_cycles(600);
       end
-      wait_cycles(700);
-      for (int port = 0; port < 4; port++) begin
-        $display("NOTE port %0d had %0d ids outstanding", port, most_outstanding_ids[port]);
-        if (most_outstanding_ids[port] != 256)
-          report_error($sformatf("port %0d stopped at %0d of 256 ids with completions held", port, most_outstanding_ids[port]));
-        fabric_hold[port] = 0;
-      end
-      wait_cycles(600);
       finish_bench();
     endtask
 
@@ -1342,7 +1452,251 @@ module dmig_tb;
         stall_left[CHANNEL_CP_RD] = 0;
         wait_moves_done();
       end
+      quad_moves();
       finish_bench();
+    endtask
+
+    // Moves of pages that all four hosts map, each at an hpn of its own, so
+    // that every field of every command queue entry is used. The first
+    // pages are then pushed out of the remap caches and looked up again,
+    // which reads the second level after its update.
+    static task quad_moves(input int moves = 10, input int refetched = 4);
+      bit [95:0] hpns[$];
+      int number;
+      for (int move = 0; move < moves; move++) begin
+        bit [21:0] dpn;
+        bit [95:0] hpn;
+        dpn = extra_dpn();
+        for (int host = 0; host < 4; host++) begin
+          hpn[24 * host +: 24] = page_mix(host, 2 * move + 400)[23:0] ^ (move % 2 == 1 ? 24'hffffff : 24'h0);
+          map_page(host, hpn[24 * host +: 24], dpn);
+          host_send(host, hpn[24 * host +: 24], 12'(16 * move), 0, 0);
+        end
+        hpns.push_back(hpn);
+      end
+      wait_idle();
+      for (int move = 0; move < moves; move++)
+        push(free_page(), 4'b1111, hpns[move], number);
+      wait_moves_done(30000);
+
+      for (int move = 0; move < refetched; move++)
+        for (int host = 0; host < 4; host++)
+          for (int index = 0; index < 10; index++) begin
+            bit [23:0] other;
+            other = {page_mix(host, 2 * (20 * move + index) + 700)[15:0], hpns[move][24 * host +: 8]};
+            map_extra(host, other);
+            host_send(host, other, 12'h0, 0, 0);
+          end
+      wait_idle();
+      for (int move = 0; move < refetched; move++)
+        for (int host = 0; host < 4; host++)
+          host_send(host, hpns[move][24 * host +: 24], 12'h010, 0, 0);
+      wait_idle();
+    endtask
+
+    static function bit [23:0] window_hpn(bit [15:0] tag, bit [7:0] set);
+      return {tag, set};
+    endfunction
+
+    // Sets of one, two and three pages at every port, filled so that every
+    // way holds a page that the remap cache must keep, then hit again and
+    // again with every miss and ECC event counted. The page with the
+    // single-error tag is filled after k other pages of set 0xe0 + k.
+    static task exact_miss_window();
+      bit [15:0] filler[3] = '{16'h6b01, 16'h6b02, 16'h6b03};
+      bit [23:0] error_pages[$];
+      bit [23:0] burst_pages[$];
+      bit [31:0] misses_before [4];
+      bit [15:0] corrected_before [4];
+      bit [15:0] uncorrectable_before [4];
+      int pages;
+      int error_lookups;
+
+      for (int port = 0; port < 4; port++) begin
+        for (int set = 0; set < 3; set++) begin
+          for (int index = 0; index < set; index++)
+            map_extra(port, window_hpn(filler[index], 8'(8'he0 + set)));
+          map_extra(port, window_hpn(single_tag, 8'(8'he0 + set)));
+        end
+        for (int set = 0; set < 32; set++)
+          for (int index = 0; index < 3; index++)
+            map_extra(port, window_hpn(filler[index], 8'(8'hc0 + set)));
+        for (int index = 0; index < 3; index++) begin
+          map_extra(port, window_hpn(filler[index], 8'hb0));
+          map_extra(port, window_hpn(16'(16'h6c01 + index), 8'hb0));
+        end
+        for (int set = 1; set < 7; set++)
+          map_extra(port, window_hpn(filler[0], 8'(8'hb0 + set)));
+      end
+      read_counters();
+      misses_before = misses_seen;
+      pages = 0;
+
+      // the error sets, one way at a time
+      for (int step = 0; step < 3; step++) begin
+        for (int set = step; set < 3; set++)
+          for (int port = 0; port < 4; port++)
+            host_send(port, window_hpn(set == step ? single_tag : filler[step], 8'(8'he0 + set)), 12'h0, 0, 0);
+        pages += 3 - step;
+        wait_idle();
+      end
+      for (int set = 0; set < 3; set++) begin
+        for (int index = 0; index < set; index++)
+          error_pages.push_back(window_hpn(filler[index], 8'(8'he0 + set)));
+        error_pages.push_back(window_hpn(single_tag, 8'(8'he0 + set)));
+      end
+
+      // Two bursts of sixteen misses that wait together in the hold queue,
+      // to sets that alternate between empty and holding two pages, in both
+      // orders.
+      for (int burst = 0; burst < 2; burst++) begin
+        for (int index = 0; index < 2; index++) begin
+          for (int set = 0; set < 16; set++)
+            if (set % 2 == burst)
+              for (int port = 0; port < 4; port++)
+                host_send(port, window_hpn(filler[index], 8'(8'hc0 + 16 * burst + set)), 12'h0, 0, 0);
+          pages += 8;
+          wait_idle();
+        end
+        table_latency_low = 300;
+        table_latency_high = 300;
+        for (int set = 0; set < 16; set++)
+          for (int port = 0; port < 4; port++)
+            host_send(port, window_hpn(filler[set % 2 == burst ? 2 : 0], 8'(8'hc0 + 16 * burst + set)), 12'h0, 0, 0);
+        pages += 16;
+        wait_idle();
+        latencies_default();
+        for (int set = 0; set < 16; set++)
+          for (int index = 0; index < (set % 2 == burst ? 3 : 1); index++)
+            burst_pages.push_back(window_hpn(filler[index], 8'(8'hc0 + 16 * burst + set)));
+      end
+
+      // A full set then takes three more pages, one at a time, with two
+      // misses to empty sets between them. The round-robin victim moves only
+      // when a fill takes it, so the three new pages replace one way each.
+      // The block is built with three ways.
+      for (int index = 0; index < 3; index++) begin
+        for (int port = 0; port < 4; port++)
+          host_send(port, window_hpn(filler[index], 8'hb0), 12'h0, 0, 0);
+        pages++;
+        wait_idle();
+      end
+      for (int index = 0; index < 3; index++) begin
+        for (int port = 0; port < 4; port++)
+          host_send(port, window_hpn(16'(16'h6c01 + index), 8'hb0), 12'h0, 0, 0);
+        wait_idle();
+        for (int other = 0; other < 2; other++) begin
+          for (int port = 0; port < 4; port++)
+            host_send(port, window_hpn(filler[0], 8'(8'hb1 + 2 * index + other)), 12'h0, 0, 0);
+          wait_idle();
+        end
+        pages += 3;
+        burst_pages.push_back(window_hpn(16'(16'h6c01 + index), 8'hb0));
+      end
+
+      read_counters();
+      for (int port = 0; port < 4; port++) begin
+        if (misses_seen[port] - misses_before[port] != pages)
+          report_error($sformatf("PORT%0d_MISS rose by %0d for %0d pages requested once each", port,
+                                 misses_seen[port] - misses_before[port], pages));
+        misses_before[port] = misses_seen[port];
+        corrected_before[port] = corrected_seen[port];
+        uncorrectable_before[port] = uncorrectable_seen[port];
+      end
+
+      // every page again, all hits
+      foreach (burst_pages[index])
+        for (int port = 0; port < 4; port++)
+          host_send(port, burst_pages[index], 12'h20, 0, 0);
+      error_lookups = 0;
+      for (int round = 0; round < 24; round++)
+        foreach (error_pages[index]) begin
+          for (int port = 0; port < 4; port++)
+            host_send(port, error_pages[index], 12'(12'h40 + 4 * round), 4'(round % 2), 8'(round + index));
+          error_lookups++;
+        end
+      wait_idle();
+      foreach (error_pages[index])
+        for (int port = 0; port < 4; port++)
+          read_back(port, error_pages[index], 12'h40, 24, 4);
+      error_lookups += error_pages.size() * 24;
+      wait_idle();
+
+      read_counters();
+      for (int port = 0; port < 4; port++) begin
+        bit [15:0] corrected;
+        corrected = corrected_seen[port] - corrected_before[port];
+        $display("NOTE port %0d: %0d corrected lookups in the window", port, corrected);
+        if (misses_seen[port] != misses_before[port])
+          report_error($sformatf("PORT%0d_MISS rose by %0d while every request hit a page held in its set", port,
+                                 misses_seen[port] - misses_before[port]));
+        if (uncorrectable_seen[port] != uncorrectable_before[port])
+          report_error($sformatf("PORT%0d_ECC.UNCORRECTABLE rose by %0d with no double-bit error placed", port,
+                                 uncorrectable_seen[port] - uncorrectable_before[port]));
+        if (corrected != (single_errors ? error_lookups : 0))
+          report_error($sformatf("PORT%0d_ECC.CORRECTED rose by %0d over %0d lookups of words with a single-bit error",
+                                 port, corrected, single_errors ? error_lookups : 0));
+      end
+    endtask
+
+    // A page alone in its set whose way word has a double-bit error at every
+    // second read, at every port. At one port its second-level entry also
+    // has a parity error at every read.
+    static task double_and_parity_errors();
+      bit [23:0] page [4];
+      int parity_port;
+      int reads_before;
+      bit [31:0] misses_before [4];
+      bit [15:0] corrected_before [4];
+      bit [15:0] uncorrectable_before [4];
+      bit [15:0] parity_before;
+
+      parity_port = parity_tag[14:13];
+      if (parity_errors && parity_tag[12:0] != double_tag[15:3])
+        report_error("bench: l2_parity_tag does not name the double-error page");
+      for (int port = 0; port < 4; port++) begin
+        page[port] = window_hpn(double_tag, 8'(8'hf0 + port));
+        map_extra(port, page[port]);
+        host_send(port, page[port], 12'h0, 0, 0);
+      end
+      wait_idle();
+
+      read_counters();
+      misses_before = misses_seen;
+      corrected_before = corrected_seen;
+      uncorrectable_before = uncorrectable_seen;
+      parity_before = parity_seen;
+      reads_before = table_reads;
+      for (int round = 0; round < 8; round++) begin
+        for (int port = 0; port < 4; port++)
+          host_send(port, page[port], 12'(4 * round), 4'(round % 2), 8'(round + 1));
+        wait_idle();
+      end
+      read_counters();
+
+      for (int port = 0; port < 4; port++) begin
+        bit [15:0] uncorrectable;
+        uncorrectable = uncorrectable_seen[port] - uncorrectable_before[port];
+        $display("NOTE port %0d: %0d uncorrectable lookups, %0d misses", port, uncorrectable,
+                 misses_seen[port] - misses_before[port]);
+        if (uncorrectable < 4)
+          report_error($sformatf("PORT%0d_ECC.UNCORRECTABLE rose by %0d over 8 requests, each reading a double-bit error at every second read",
+                                 port, uncorrectable));
+        if (misses_seen[port] - misses_before[port] != 32'(uncorrectable))
+          report_error($sformatf("PORT%0d_MISS rose by %0d for %0d uncorrectable lookups", port,
+                                 misses_seen[port] - misses_before[port], uncorrectable));
+        if (corrected_seen[port] != corrected_before[port])
+          report_error($sformatf("PORT%0d_ECC.CORRECTED rose with only double-bit errors placed", port));
+      end
+      if (parity_errors) begin
+        $display("NOTE %0d second-level parity errors, %0d table reads", parity_seen - parity_before, table_reads - reads_before);
+        if (parity_seen - parity_before != 16'(misses_seen[parity_port] - misses_before[parity_port]))
+          report_error($sformatf("L2_PARITY rose by %0d for %0d second-level lookups of an entry with a parity error",
+                                 parity_seen - parity_before, misses_seen[parity_port] - misses_before[parity_port]));
+        if (table_reads - reads_before < int'(parity_seen - parity_before))
+          report_error($sformatf("%0d table reads after %0d second-level parity errors", table_reads - reads_before,
+                                 parity_seen - parity_before));
+      end
     endtask
 
     static task test_dr12_unmapped();
@@ -1408,6 +1762,69 @@ module dmig_tb;
         host_send(0, page, 12'h034, 0, 0);
         wait_idle();
       end
+
+      // sixteen misses to other pages wait in the hold queue across a fence,
+      // and each is sent to the second level once
+      begin
+        bit [31:0] first_count;
+        bit [31:0] last_count;
+        for (int index = 0; index < 16; index++)
+          map_extra(0, {16'h7701, 8'(8'h40 + index)});
+        reg_read(PORT0_MISS, first_count);
+        table_latency_low = 400;
+        table_latency_high = 400;
+        for (int index = 0; index < 16; index++)
+          host_send(0, {16'h7701, 8'(8'h40 + index)}, 12'h0, 0, 0);
+        push_one(0, private_hpn(0, 33), free_page(), number);
+        wait_moves_done();
+        latencies_default();
+        wait_idle();
+        reg_read(PORT0_MISS, last_count);
+        if (last_count - first_count != 16)
+          report_error($sformatf("PORT0_MISS rose by %0d for 16 pages that missed once each across a fence of another page",
+                                 last_count - first_count));
+      end
+
+      // Sixteen misses at one port, sent shortly before the copy of a
+      // four-host move is acknowledged, so their fills arrive around its
+      // commit. Each page is sent to the second level once. The rounds shift
+      // the misses by one cycle at each port.
+      begin
+        bit [95:0] hpns;
+        bit [21:0] dpn;
+        bit [31:0] misses_before [4];
+        dpn = extra_dpn();
+        for (int host = 0; host < 4; host++) begin
+          hpns[24 * host +: 24] = {16'h7702, 8'h60};
+          map_page(host, {16'h7702, 8'h60}, dpn);
+          host_send(host, {16'h7702, 8'h60}, 12'h0, 0, 0);
+        end
+        wait_idle();
+        for (int round = 0; round < 16; round++) begin
+          longint start;
+          bit [15:0] tag;
+          int port;
+          port = round % 4;
+          tag = 16'(16'h7710 + round);
+          for (int index = 0; index < 16; index++)
+            map_extra(port, {tag, 8'(8'h70 + index)});
+          read_counters();
+          misses_before = misses_seen;
+          push(free_page(), 4'b1111, hpns, number);
+          start = cycle;
+          while (moves[number].acks < 216 && cycle - start < 20000)
+            @(posedge clk);
+          wait_cycles(round / 4);
+          for (int index = 0; index < 16; index++)
+            host_send(port, {tag, 8'(8'h70 + index)}, 12'h0, 0, 0);
+          wait_moves_done();
+          wait_idle();
+          read_counters();
+          if (misses_seen[port] - misses_before[port] != 16)
+            report_error($sformatf("PORT%0d_MISS rose by %0d for 16 pages that missed once each around a commit", port,
+                                   misses_seen[port] - misses_before[port]));
+        end
+      end
       finish_bench();
     endtask
 
@@ -1437,6 +1854,17 @@ module dmig_tb;
           host_send(0, page, 12'(12'h040 + 4 * index), 0, 0, 1);
         wait_idle();
       end
+
+      // a later fill must not bring back the old entry of a moved page
+      host_send(0, private_hpn(0, 35), 12'h0, 0, 0);
+      wait_idle();
+      for (int round = 0; round < 4; round++)
+        host_send(0, private_hpn(0, 24 + round), 12'h050, 0, 0);
+      wait_idle();
+
+      exact_miss_window();
+      if (double_errors)
+        double_and_parity_errors();
       finish_bench();
     endtask
 
