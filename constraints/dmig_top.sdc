@@ -21,6 +21,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$mode eq "shift"} {
   # shift mode: scan flops take SI and clock gates stay open
   set_case_analysis 1 [get_ports scan_en]
+  # shift mode: the reset synchronizer bypass is on, as on the tester, so test_mode does not
+  # reach the pclk reset stage across the clk to pclk bound
+  set_case_analysis 1 [get_ports test_mode]
 } else {
   # functional mode: scan flops take D and clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]
@@ -86,6 +89,9 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -min 0 $core_in
   set_output_delay {*}$outside -max 4000 $core_out
   set_output_delay {*}$outside -min 0 $core_out
+  # the resets reach the synchronizers' clear pins as in functional mode, and the synchronizers
+  # absorb any removal relation, while the resets' paths through the bypass keep their checks
+  set_false_path -hold -from [get_ports {rst_n prst_n}] -to [get_pins {*reset_sync.stage*/RESETN}]
 } else {
   # host links, registered by the partitions
   set host_in [get_ports {hreq*_valid hreq*_hdr* hcpl*_ready}]

@@ -6,27 +6,31 @@ unless stated, and hold is the worst of SS and FF from the clock tree on. Areas 
 standard cells and macros, fill aside. The records named in the last column give the cause and
 the fix.
 
-=== ========= ============== ======== ====== ======= ============= ===== ========= ==================
-Run Level     Stage reached  WNS (ps) TNS    Hold    GR overflow   DRC   Area um2  Record
-=== ========= ============== ======== ====== ======= ============= ===== ========= ==================
-20  dmig_port place          +25.75   0      -6.44   (gpl 0.0993)  n/a   5,585     three_ways.rst
-21  dmig_top  place          +34.47   0      -6.57   (gpl 0.0987)  n/a   63,452    three_ways.rst
-22  dmig_port cts            n/a      n/a    n/a     n/a           n/a   n/a       port_clock.rst
-24  dmig_port cts            +34.90   0      +10.00  n/a           n/a   5,806     port_clock.rst
-26  dmig_top  cts (stopped)  n/a      n/a    n/a     n/a           n/a   n/a       top_clock.rst
-27  dmig_top  cts            +0.09    0      -31.02  n/a           n/a   n/a       top_clock.rst
-28  dmig_port final          +26.27   0      +8.34   0             0     5,826     routed.rst
-30  dmig_top  final          +41.20   0      +7.32   0             0     64,589    routed.rst
-31  both      flat timing    +26.27   0      +7.32   n/a           n/a   n/a       routed.rst
-32  dmig_port sign-off timing  +40.8    0      +8.1    n/a           n/a   n/a       port_buffers.rst
-33  dmig_port final          +56.22   0      +10.72  0             0     5,822     port_buffers.rst
-34  dmig_port sign-off timing  +59.6    0      +9.9    n/a           n/a   n/a       port_buffers.rst
-35  dmig_top  cts (stopped)  -111.33  n/a    n/a     n/a           n/a   n/a       port_buffers.rst
-36  dmig_top  final          -16.65   -279   +3.08   0             0     n/a       port_buffers.rst
-37  both      final, flat    +0.62    0      +13.00  0             0     64,788    port_buffers.rst
-38  both      final, flat    +12.57   0      +13.46  0             0     64,698    routed.rst
-=== ========= ============== ======== ====== ======= ============= ===== ========= ==================
+=== ========= =============== ======== ==== ====== ============ === ======== ================
+Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Record
+=== ========= =============== ======== ==== ====== ============ === ======== ================
+20  dmig_port place           +25.75   0    -6.44  (gpl 0.0993) n/a 5,585    three_ways.rst
+21  dmig_top  place           +34.47   0    -6.57  (gpl 0.0987) n/a 63,452   three_ways.rst
+22  dmig_port cts             n/a      n/a  n/a    n/a          n/a n/a      port_clock.rst
+24  dmig_port cts             +34.90   0    +10.00 n/a          n/a 5,806    port_clock.rst
+26  dmig_top  cts (stopped)   n/a      n/a  n/a    n/a          n/a n/a      top_clock.rst
+27  dmig_top  cts             +0.09    0    -31.02 n/a          n/a n/a      top_clock.rst
+28  dmig_port final           +26.27   0    +8.34  0            0   5,826    routed.rst
+30  dmig_top  final           +41.20   0    +7.32  0            0   64,589   routed.rst
+31  both      flat timing     +26.27   0    +7.32  n/a          n/a n/a      routed.rst
+32  dmig_port sign-off timing +40.8    0    +8.1   n/a          n/a n/a      port_buffers.rst
+33  dmig_port final           +56.22   0    +10.72 0            0   5,822    port_buffers.rst
+34  dmig_port sign-off timing +59.6    0    +9.9   n/a          n/a n/a      port_buffers.rst
+35  dmig_top  cts (stopped)   -111.33  n/a  n/a    n/a          n/a n/a      port_buffers.rst
+36  dmig_top  final           -16.65   -279 +3.08  0            0   n/a      port_buffers.rst
+37  both      final, flat     +0.62    0    +13.00 0            0   64,788   port_buffers.rst
+38  both      final, flat     +12.57   0    +13.46 0            0   64,698   routed.rst
+39  dmig_top  sign-off timing pass (f) 0    +13.2  n/a          n/a n/a      top_signoff.rst
+40  dmig_top  shift timing    +377     0    +4.23  n/a          n/a n/a      top_signoff.rst
+=== ========= =============== ======== ==== ====== ============ === ======== ================
 
-Hold before the clock tree is with ideal clocks and no hold repair. The placement stages
-report the global placer's density overflow in place of a routing overflow. The DRC column is
-the router's own count after detailed routing; no DRC deck has been run on these layouts.
+In run 39, "pass (f)" means that every functional setup check passed, and shift mode failed as
+its record says. Hold before the clock tree is with ideal clocks and no hold repair. The
+placement stages report the global placer's density overflow in place of a routing overflow.
+The DRC column is the router's own count after detailed routing. No DRC deck has been run on
+these layouts.

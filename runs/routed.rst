@@ -5,8 +5,7 @@ Both levels routed without overflow or violations. The partition's tightest glob
 cell, at the mouth of the first way channel, was filled to 117% of what detailed routing can
 take, and 0.9% of the die was above 100%. The top was nowhere above 93%.
 
-Timing at SS and FF after extraction with the platform's rules, for the RTL as synthesized at
-08:50 (run 38):
+Timing at SS and FF after extraction with the platform's rules, in run 38:
 
 ============================== ============== ============== ===============
 Measure                        partition      top            flat

@@ -10,7 +10,7 @@ bits of ``tbl_rdata``). The layout tool lists them once the input delays take a 
 from the tree. OpenROAD's own ``check_setup`` on the same constraints lists nothing. The flow's
 check now passes over inputs without loads and still stops on every other gap.
 
-Run 27 built the tree and repaired at both corners, but four hold checks stayed open at FF:
+Run 27 built the tree and repaired at both corners, but four hold checks stayed open at FF::
 
     Startpoint: hcpl0_ready (input port clocked by clk)
     Endpoint: u_port0 (rising edge-triggered flip-flop clocked by clk)
