@@ -34,3 +34,11 @@ its record says. Hold before the clock tree is with ideal clocks and no hold rep
 placement stages report the global placer's density overflow in place of a routing overflow.
 The DRC column is the router's own count after detailed routing. No DRC deck has been run on
 these layouts.
+
+Pictures
+--------
+
+``figures/`` holds a picture of each level after placement and after routing, drawn by
+``make pictures`` (``flow/pictures.py``, KLayout) from ``build/LEVEL/place.def`` and
+``build/LEVEL/final.def``. Memories are blue, partitions orange, clock cells red and other
+logic grey. The pictures were drawn from the layouts of run 38 (commit 6ed7aac).
