@@ -46,6 +46,6 @@ lib = { slow = "build/dmig_port/final_slow.lib", typical = "build/dmig_port/fina
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*", "u_port*/scan_in*"]
+ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
