@@ -40,3 +40,9 @@ whose pins end at x = 48.526 um. The other mirrored way and the unmirrored one s
 pin column's place against the routing grid is the suspect. Static IR drop was 0.63% on VDD
 and 0.58% on VSS against the partition's share of 1.0%; the macro powers are the
 specification's, so the drop is an estimate. The DRC deck ran on 36 of 128 windows.
+
+A first attempt moved the whole way bank one site east, on the guess that the first way's pin
+column sat off the routing grid. In a side build the drc check then found 118 markers of the
+same two rules, moved with the macro to x = 48.56 um, so the guess was wrong and the change
+was taken back. The other mirrored way lies outside the 36 windows that the deck sampled, so
+mirroring itself (MY) is the next suspect.
