@@ -72,28 +72,29 @@ foreach net [$block getNets] {
 }
 
 # a macro's clock pin loads like fifty flops, so each gets a buffer of its own beside the
-# nearest leaf buffer, on that buffer's input, and is clocked at the registers' level; a macro
-# with no leaf within reach takes the nearest net of the tree
+# nearest leaf buffer, on that buffer's input, and is clocked at the registers' level
+# only leaf buffers qualify, however far, because any other net of the tree (a partition's
+# clock pin among them) runs a partition's insertion delay or more ahead of the registers
 set macro_buffer [[ord::get_db] findMaster $clock_macro_buffer]
 foreach {pin port} $macro_pins {
   lassign [$pin getAvgXY] found x y
   set best ""
-  foreach leaf_only {1 0} {
-    foreach load $loads {
-      lassign $load net load_port leaf load_x load_y
-      if {$load_port ne $port || ($leaf_only && !$leaf)} continue
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set nearest $net
-        set near_x $load_x
-        set near_y $load_y
-      }
+  foreach load $loads {
+    lassign $load net load_port leaf load_x load_y
+    if {$load_port ne $port || !$leaf} continue
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $net
+      set near_x $load_x
+      set near_y $load_y
     }
-    if {$best ne "" && $best < $clock_macro_reach * 1000} break
   }
   if {$best eq ""} {
-    error "no clock net of $port for [[$pin getInst] getName]"
+    error "no leaf buffer of $port for [[$pin getInst] getName]"
+  }
+  if {$best > $clock_macro_reach * 1000} {
+    puts "clock: [[$pin getInst] getName] has no leaf within $clock_macro_reach um"
   }
   set name [[$pin getInst] getName]
   regsub -all {[^A-Za-z0-9_]} $name _ stem

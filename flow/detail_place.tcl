@@ -7,35 +7,16 @@ read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # a buffer on every port, so that no port meets logic directly
-# a port wired straight to a hardened block keeps its bare wire, because the block buffers the
-# pin at its own edge and a buffer here could only be placed beyond the block
-set straight {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} continue
-  set blocks_only 1
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      set blocks_only 0
-    }
-  }
-  if {$blocks_only} {
-    lappend straight [$net getName]
-  }
-}
-if {[llength $straight]} {
-  set_dont_touch [get_nets $straight]
-}
+# the host ports' buffers land in the strip of rows between the partitions and the north edge,
+# right under their pins
 buffer_ports -inputs -outputs
-if {[llength $straight]} {
-  unset_dont_touch [get_nets $straight]
-}
 
 # electrical repair and legal rows
 # the test pins are constant under case analysis, so the repair would pass over their nets,
-# which cross the whole die to every partition; it sees them with the case analysis lifted
-estimate_parasitics -placement
+# which cross the whole die to every partition; it sees them with the case analysis lifted,
+# and the wires are estimated after that, because a constant net gets no wire estimate
 unset_case_analysis [get_ports $test_constants]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports $test_constants]
 detailed_placement

@@ -22,6 +22,9 @@ source $::env(FLOW_DIR)/$level/pins.tcl
 # row pieces under 14 um beside a macro would get no tap, so they are dropped
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+if {[file exists $::env(FLOW_DIR)/$level/rows.tcl]} {
+  source $::env(FLOW_DIR)/$level/rows.tcl
+}
 
 # power grid
 source $::env(FLOW_DIR)/$level/grid.tcl

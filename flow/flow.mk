@@ -97,11 +97,11 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 # arguments: level, build folder, constraints, macro views (LEF, then Liberty), further inputs of the floorplan and of the chains,
 # the macros' fast Liberty, and the GDS of hardened blocks
 define layout_stages
-$(2)/floorplan.inputs: $(2)/synth.v $(3) $(FLOW_COMMON) flow/floorplan.tcl $(foreach f,settings macros pins grid,flow/$(1)/$(f).tcl) $(6) FORCE
+$(2)/floorplan.inputs: $(2)/synth.v $(3) $(FLOW_COMMON) flow/floorplan.tcl $(foreach f,settings macros pins grid,flow/$(1)/$(f).tcl) $(wildcard flow/$(1)/rows.tcl) $(6) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(LIB_FILES) $(LAYOUT_DONT_USE) $(4) $(5) $(PNR_THREADS))
 $(2)/scan.inputs: $(2)/floorplan.odb $(3) flow/scan_swap.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
-$(2)/gplace.inputs: $(2)/scan.odb $(3) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/settings.tcl flow/$(1)/spares.tcl) $(7) FORCE
+$(2)/gplace.inputs: $(2)/scan.odb $(3) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/settings.tcl flow/$(1)/spares.tcl flow/$(1)/regions.tcl) $(7) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
 $(2)/place.inputs: $(2)/gplace.odb $(3) flow/detail_place.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))

@@ -8,6 +8,11 @@ read_constraints $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# placement regions
+if {[file exists $::env(FLOW_DIR)/$level/regions.tcl]} {
+  source $::env(FLOW_DIR)/$level/regions.tcl
+}
+
 # first placement
 global_placement -timing_driven -density $place_density
 

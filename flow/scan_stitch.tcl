@@ -55,12 +55,24 @@ proc output_net {iterm} {
 }
 
 proc drop_if_tie {net} {
-  # a constant that synthesis put on a scan pin goes once nothing reads it
-  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} return
-  set driver [lindex [$net getITerms] 0]
-  if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [$driver getInst]
+  # a constant that synthesis put on a scan pin goes once nothing reads it, with the buffers
+  # between the tie and the pin
+  while {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+    set driver [lindex [$net getITerms] 0]
+    if {![$driver isOutputSignal]} return
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![string match BUF* $master_name]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+    if {$input eq "NULL"} return
+    set net $input
   }
 }
 
@@ -95,6 +107,12 @@ proc drive_output {port_name source} {
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
+    # a net that keeps other loads must not keep the port's name either, or the netlist and
+    # the DEF show two drivers on the port
+    if {[llength [$old getITerms]] > 1} {
+      regsub -all {[^A-Za-z0-9_]} [$old getName] _ stem
+      $old rename "scan_tie_$stem"
+    }
     drop_if_tie $old
   }
   $bterm connect [output_net $source]

@@ -27,13 +27,26 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 38  both      final, flat     +12.57   0    +13.46 0            0   64,698   routed.rst
 39  dmig_top  sign-off timing pass (f) 0    +13.2  n/a          n/a n/a      top_signoff.rst
 40  dmig_top  shift timing    +377     0    +4.23  n/a          n/a n/a      top_signoff.rst
+41  dmig_port final           +26.45   0    +14.20 0            0   5,872    top_strip.rst
+42  dmig_top  route (stopped) n/a      n/a  n/a    0            8   n/a      top_strip.rst
+43  dmig_top  final           -4.04    -10  +13.60 0            0   64,889   top_strip.rst
+44  dmig_port final           +27.76   0    +13.37 0            0   5,813    top_strip.rst
+45  dmig_top  final           +12.01   0    +10.59 0            0   64,992   top_strip.rst
+46  both      flat timing     -3.53    -6   +10.59 n/a          n/a n/a      top_strip.rst
+47  dmig_top  sign-off groups +11.7    open +10.3  n/a          n/a n/a      top_strip.rst
+48  dmig_port final           +65.59   0    +14.51 0            0   5,797    top_strip.rst
+49  dmig_top  final           +27.24   0    +11.10 0            0   65,036   top_strip.rst
+50  both      flat timing     +32.21   0    +11.10 n/a          n/a n/a      top_strip.rst
+51  dmig_top  sign-off groups open     n/a  n/a    n/a          n/a n/a      top_strip.rst
+52  dmig_port sign-off groups +72.5    0    +13.2  n/a          n/a n/a      top_strip.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
-In run 39, "pass (f)" means that every functional setup check passed, and shift mode failed as
-its record says. Hold before the clock tree is with ideal clocks and no hold repair. The
-placement stages report the global placer's density overflow in place of a routing overflow.
-The DRC column is the router's own count after detailed routing. No DRC deck has been run on
-these layouts.
+Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
+their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional
+setup check passed, and shift mode failed as its record says. Hold before the clock tree is
+with ideal clocks and no hold repair. The placement stages report the global placer's density
+overflow in place of a routing overflow. The DRC column is the router's own count after
+detailed routing. No DRC deck has been run on these layouts.
 
 Pictures
 --------

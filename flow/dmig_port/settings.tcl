@@ -44,7 +44,7 @@ set clock_tree_options {
 set clock_macro_buffer BUFx8_ASAP7_75t_SL
 set clock_macro_reach 30
 set hold_margin 10
-set boundary_hold_margin 40
+set boundary_hold_margin 0
 
 # fill
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -10,6 +10,8 @@ set partition_pitch 164.16
 set l2_channel 22.0
 set buffer_channel 20.0
 set buffer_x 270.0
+# rows between the partitions and the north core edge for the host ports' buffers
+set host_strip_rows 2
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -23,6 +25,8 @@ set pin_layer_horizontal M4
 
 # placement
 set place_density 0.60
+# the second-level lookup stages, held in the channel between the ways
+set l2_lookup_cells {u_l2_cache.s0_* u_l2_cache.s1_* u_l2_cache.s2_* u_l2_cache.mem_*}
 set test_constants {scan_en test_mode}
 
 # scan chains per clock as {scan_in scan_out} pairs, the first eight through the partitions
