@@ -486,10 +486,13 @@ the supply pins are on M6.
 Top
 ~~~
 
-The four partitions abut the north core edge, west to east. Their pitch is a
+The four partitions sit along the north core edge, west to east, under a
+strip of rows 0.81 um high that holds the buffers of the host ports right
+under their pins (flow/README.rst derives its height). Their pitch is a
 multiple of 0.432 um, so every copy lies on the same site and M5 track grid.
 A column at the west end holds the two second-level ways as a mirrored pair
-around a 22 um channel for their lookup logic. The width follows from the
+(R180 and MX) around a 22 um channel for their lookup logic, with their clock
+pins at the channel's south end. The width follows from the
 row:
 
 ===============================================  =================
@@ -649,8 +652,8 @@ apb\_                       5 ns
 every port in scan shift    4 ns
 ==========================  ===============
 
-The host ports are registered by the partition's boundary flops, which sit at
-the north edge because the partitions abut it. All other ports are
+The host ports are buffered in the strip and registered by the partition's
+boundary flops, which sit at the partition's north edge, 0.81 um from the pins. All other ports are
 registered by top flops placed at the south edge.
 
 
