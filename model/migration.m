@@ -128,7 +128,7 @@ var
   copied: array [frame_t] of boolean;
   idle_toggle: boolean;
 
--- helpers
+-- functions
 
 function next_epoch(e: epoch_t): epoch_t;
 begin

@@ -111,7 +111,7 @@ var
   idle_toggle: boolean;
   second_level: array [page_t] of generation_t;
 
--- helpers
+-- functions
 
 function next_epoch(e: epoch_t): epoch_t;
 begin

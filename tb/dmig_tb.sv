@@ -758,7 +758,7 @@ module dmig_tb;
           map_page(port, varied_hpn(port, index), varied_dpn(port, index));
     endfunction
 
-    // traffic helpers
+    // traffic tasks
 
     static function void random_traffic(int pages, bit shared, int unmapped, int unsigned rate);
       for (int port = 0; port < 4; port++) begin

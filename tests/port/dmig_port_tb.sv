@@ -478,7 +478,7 @@ module dmig_port_tb #(
     last_page_accept.delete();
   endtask
 
-  // helpers
+  // tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask

@@ -160,7 +160,7 @@ module tb_l2_cache;
       twr_done_count++;
   end
 
-  // stimulus helpers, driven at the falling edge
+  // stimulus tasks, driven at the falling edge
   task automatic send_miss(input int port, input logic [23:0] hpn);
     @(negedge clk);
     miss_valid[port] <= 1'b1;
