@@ -145,6 +145,11 @@ foreach macro $macros {
   set top [expr {[$box yMax] + $halo}]
   foreach row [$block getRows] {
     set area [$row getBBox]
+    # the host-buffer strip lies by design between a partition and the north core edge
+    if {[string match HOST_STRIP_ROW_* [$row getName]] && [[$macro getMaster] getName] eq "dmig_port"
+        && [$area yMin] >= [$box yMax]} {
+      continue
+    }
     if {[$area xMin] < $right && [$area xMax] > $left && [$area yMin] < $top && [$area yMax] > $bottom} {
       lappend intruders "[$row getName] at [$macro getName]"
     }
