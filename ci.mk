@@ -16,7 +16,7 @@ CI_TOP_EARLY ?= $(TOP)/synth.v
 CI_XCHECK ?= required
 
 CI_STEPS = tools function-port function-top flow-port flow-top early-port early-top equiv-port \
-  floorplan-port floorplan-top floorplan-cases xcheck
+  floorplan-port floorplan-top floorplan-cases xcheck eco
 CI_SETTINGS = SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 
 # every step runs in order and the first failure stops the rest, unless make is given -k
@@ -121,3 +121,7 @@ ci-xcheck:
 	else \
 	  echo "ci: tests/xcheck/run.sh is not in the tree yet"; mkdir -p $(CI_LOGS); touch $(CI_LOGS)/xcheck.not_run; \
 	fi
+
+# the late change's directed tests
+.PHONY: ci-eco
+ci-eco: eco-test

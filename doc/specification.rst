@@ -673,17 +673,26 @@ Shift runs at 100 MHz.
 Late change
 -----------
 
-After the RTL freeze a race was found between a fill and a commit. A fill to
-the same set that reaches the write path in the commit's write cycle passes
-the fence compare, because the fence is released in that cycle, and installs
-the stale mapping in another way. Later requests can then hit the old dpn.
+After the RTL freeze a race was found between a fill and a commit. A request that passes
+the fence compare one edge before its page's fence arrives can still miss, and its miss
+leaves after the fence. Its entry then parks unflagged, because only entries already parked
+are flagged by a fence. When that fill is planned into the commit's write slot, the fence no
+longer holds it, since the fence is released by that commit, and the fill installs the old
+mapping in another way. Later requests can then hit the old dpn.
 
-The fix compares the fill against the commit in the partition's write path
-beside the way macros and drops the fill when they meet in the same cycle.
-The waiting requests then replay and miss again. The fix goes in after
-sign-off as an ECO on the signed-off partition master, keeping its outline
-and pins, and the top is then reassembled and timed flat. The frozen RTL and
-scripts stay as they are, the RTL change is a patch in ``eco/`` that is
-applied to a copy, and the ECO has its own sign-off configuration with the
-same limits. The run record lists the instances added, removed and resized.
-The ECO also adds the directed test that aligns a fill with a commit.
+The fix compares the fill against the commit in the partition's write path, at the plan
+registers beside the way macros. When a commit and a fill are planned into one slot for
+the same set and tag, the fill's write is dropped. The fill still counts as done, so the
+waiting requests replay and hit the mapping that the commit has just written. The fix goes
+in after sign-off as an ECO on the signed-off partition master, keeping its outline and
+pins, and the top is then reassembled and timed flat. The frozen RTL and scripts stay as
+they are, the RTL change is a patch in ``eco/`` that is applied to a copy, and the ECO has
+its own sign-off configuration with the same limits. The run record lists the instances
+added, removed and resized.
+
+The directed tests in ``tests/eco`` (``make eco-test``) align a fill with a commit. The
+partition bench builds the case above at the partition's pins and checks that every
+request leaves with the new dpn and that one way holds the page. The write-path bench
+drives a commit and a fill into one slot for the same page, for another tag, for another
+set and for the commit's own way. Both fail on the frozen RTL and pass on the patched
+copy.
