@@ -45,10 +45,10 @@ gds = "build/dmig_port/final.gds"
 lib = { slow = "build/dmig_port/final_slow.lib", typical = "build/dmig_port/final_typical.lib", fast = "build/dmig_port/final_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the stitch feeds each partition's scan_in from a top flop, which the RTL ties low; with scan_en low the partition reads no scan_in, as its own equivalence run shows"
 
 [[allow]]
 what = "unread_input"
