@@ -28,7 +28,7 @@ for case_file in "$@"; do
   # a copy of the build folders made of links, with the one input changed
   mirror=$out/$name/build
   rm -rf "$out/$name"
-  for folder in dmig_port dmig_top signoff/dmig_port signoff/dmig_top; do
+  for folder in dmig_port dmig_top signoff/dmig_port signoff/dmig_top signoff/dmig_port/drc signoff/dmig_top/drc; do
     [ -d "build/$folder" ] || continue
     mkdir -p "$mirror/$folder"
     for file in build/$folder/*; do
