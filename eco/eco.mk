@@ -87,7 +87,7 @@ $(ECO_TOP)/flat_slack.rpt: $(ECO_TOP)/flat.inputs
 	MACRO_LEFS="$(FLAT_MACRO_LEFS)" MACRO_LIBS="$(FLAT_MACRO_LIBS)" FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
 	$(PNR) -log $(ECO_TOP)/flat.log flow/flat_timing.tcl > /dev/null || { tail -20 $(ECO_TOP)/flat.log; exit 1; }
 
-.PHONY: eco-rtl eco-synth eco-port eco-top eco
+.PHONY: eco-rtl eco-synth eco-port eco-top eco eco-pictures
 eco-rtl: $(ECO)/rtl.stamp
 eco-synth: $(ECO_PORT)/synth.v
 eco-port: $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS) $(ECO_PORT)/synth.v
@@ -98,3 +98,8 @@ eco: eco-port eco-top
 .PHONY: eco-test
 eco-test: $(ECO)/rtl.stamp
 	@SIM_THREADS=$(CHECK_THREADS) tests/eco/run.sh $(ECO) $(ECO)/tests
+
+# picture of the changed partition
+$(ECO_PORT)/final.png: $(ECO_PORT)/final.def flow/pictures.py
+	$(PYTHON_EXE) flow/pictures.py $@ $< $(PICTURE_LEFS) $(PORT_MACRO_LEFS)
+eco-pictures: $(ECO_PORT)/final.png

@@ -39,7 +39,20 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 50  both      flat timing     +32.21   0    +11.10 n/a          n/a n/a      top_strip.rst
 51  dmig_top  sign-off groups open     n/a  n/a    n/a          n/a n/a      top_strip.rst
 52  dmig_port sign-off groups +72.5    0    +13.2  n/a          n/a n/a      top_strip.rst
+53  dmig_port final           +27.76   0    +13.37 0            0   5,813    main_build.rst
+54  dmig_top  final           +19.40   0    +10.73 1            0   65,094   main_build.rst
+55  both      flat timing     +17.70   0    +10.73 n/a          n/a n/a      main_build.rst
+56  dmig_port sign-off, whole +32.1    0    +13.3  n/a          72  n/a      main_build.rst
+57  dmig_port sign-off, whole +32.1    0    +13.3  n/a          72  n/a      main_build.rst
+58  dmig_port ECO, final      +27.75   0    +13.37 0            0   5,818    eco.rst
+59  both      ECO flat timing +17.68   0    +10.73 n/a          n/a n/a      eco.rst
+60  dmig_port ECO sign-off    +32.1    0    +13.3  n/a          72  n/a      eco.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
+
+From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
+rows the DRC column counts the deck's markers in its sampled windows, which all lie on the
+memories' own pin shapes (main_build.rst). Run 56 failed only its record of figures, which
+run 57 wrote again.
 
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional
@@ -54,4 +67,5 @@ Pictures
 ``figures/`` holds a picture of each level after placement and after routing, drawn by
 ``make pictures`` (``flow/pictures.py``, KLayout) from ``build/LEVEL/place.def`` and
 ``build/LEVEL/final.def``. Memories are blue, partitions orange, clock cells red and other
-logic grey. The pictures were drawn from the layouts of run 38 (commit 6ed7aac).
+logic grey. The pictures were drawn from the layouts of runs 53 and 54 (commit 59e0a55), and
+``dmig_port_eco_final.png`` from the changed partition of run 58 (``make eco-pictures``).
