@@ -236,5 +236,6 @@ before the reset had reached the checking unit. The assertions are now
 armed only after their reset has been held for eight cycles.
 
 The collision of a fill and a commit to one set in the same cycle is not a
-finding. It is the late change, which goes in as an ECO after sign-off with
-its own directed test.
+finding. It is the late change, which went in as an ECO on the routed
+partition (``runs/eco.rst``). Its directed tests in ``tests/eco`` fail on the
+frozen RTL and pass on the patched copy.
