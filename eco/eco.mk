@@ -78,11 +78,18 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.inputs
 	--gds $(GDS_FILES) --block $(ECO_PORT)/final.gds --allow-empty fakeram $(TOP)/final.def $@ > $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
 
 # flat timing of the top with the changed partition
-$(ECO_TOP)/flat.inputs: $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(ECO_PORT)/final.odb constraints/dmig_top.sdc flow/flat_timing.tcl $(FLOW_COMMON) FORCE
+$(ECO_TOP)/final.v: $(TOP)/final.v
+	@mkdir -p $(@D)
+	@cp $< $@
+$(ECO_TOP)/final.spef: $(TOP)/final.spef
+	@mkdir -p $(@D)
+	@cp $< $@
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner,$(ECO_TOP),$(ECO_PORT),$(mode),$(corner)))))
+ECO_FLAT_CORNER_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(ECO_TOP)/flat_$(mode)_$(corner)_slack.rpt))
+$(ECO_TOP)/flat.inputs: $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_PORT)/final.odb constraints/dmig_top.sdc flow/flat_timing.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
 $(ECO_TOP)/flat_slack.rpt: $(ECO_TOP)/flat.inputs
 	@echo "eco: flat timing"
-	@cp $(TOP)/final.v $(TOP)/final.spef $(ECO_TOP)/
 	@$(FLOW_ENV) RESULTS_DIR=$(ECO_TOP) BLOCK_RESULTS_DIR=$(ECO_PORT) SDC_FILE=constraints/dmig_top.sdc \
 	MACRO_LEFS="$(FLAT_MACRO_LEFS)" MACRO_LIBS="$(FLAT_MACRO_LIBS)" FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
 	$(PNR) -log $(ECO_TOP)/flat.log flow/flat_timing.tcl > /dev/null || { tail -20 $(ECO_TOP)/flat.log; exit 1; }
@@ -91,7 +98,7 @@ $(ECO_TOP)/flat_slack.rpt: $(ECO_TOP)/flat.inputs
 eco-rtl: $(ECO)/rtl.stamp
 eco-synth: $(ECO_PORT)/synth.v
 eco-port: $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS) $(ECO_PORT)/synth.v
-eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/flat_slack.rpt
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/flat_slack.rpt $(ECO_FLAT_CORNER_REPORTS)
 eco: eco-port eco-top
 
 # the directed tests of the change pass on the patched RTL and fail on the frozen one

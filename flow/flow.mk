@@ -210,8 +210,29 @@ $(TOP)/flat_slack.rpt: $(TOP)/flat.inputs
 	MACRO_LEFS="$(FLAT_MACRO_LEFS)" MACRO_LIBS="$(FLAT_MACRO_LIBS)" FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
 	$(PNR) -log $(TOP)/flat.log flow/flat_timing.tcl > /dev/null || { tail -20 $(TOP)/flat.log; exit 1; }
 
+# flat timing one corner a session, in both modes, as sign-off reads each corner
+FLAT_CORNERS = slow fast typical
+FLAT_MODES = func shift
+FLAT_LIBS_slow = $(LIB_FILES)
+FLAT_LIBS_fast = $(FAST_LIB_FILES)
+FLAT_LIBS_typical = $(TYPICAL_LIB_FILES)
+$(TOP)/final.v $(TOP)/final.spef $(PORT)/final.v $(PORT)/final.spef: %: $(TOP)/final.odb $(PORT)/final.odb ;
+
+# arguments: top results, partition results, mode, corner
+define flat_corner
+$(1)/flat_$(3)_$(4).inputs: $(1)/final.v $(1)/final.spef $(2)/final.v $(2)/final.spef constraints/dmig_top.sdc flow/flat_timing.tcl $(FLOW_COMMON) FORCE
+	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FLAT_LIBS_$(4)) $(FLAT_MACRO_LIBS))
+$(1)/flat_$(3)_$(4)_slack.rpt: $(1)/flat_$(3)_$(4).inputs
+	@echo "$(1): flat timing, $(3) at $(4)"
+	@$(FLOW_ENV) LIB_FILES="$(FLAT_LIBS_$(4))" SIGNOFF_MODE=$(3) FLAT_NAME=flat_$(3)_$(4) RESULTS_DIR=$(1) BLOCK_RESULTS_DIR=$(2) \
+	SDC_FILE=constraints/dmig_top.sdc MACRO_LEFS="$(FLAT_MACRO_LEFS)" MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
+	$(PNR) -log $(1)/flat_$(3)_$(4).log flow/flat_timing.tcl > /dev/null || { tail -20 $(1)/flat_$(3)_$(4).log; exit 1; }
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner,$(TOP),$(PORT),$(mode),$(corner)))))
+FLAT_CORNER_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(TOP)/flat_$(mode)_$(corner)_slack.rpt))
+
 .PHONY: flat-timing
-flat-timing: $(TOP)/flat_slack.rpt
+flat-timing: $(TOP)/flat_slack.rpt $(FLAT_CORNER_REPORTS)
 
 # pictures of a level's layout, drawn by KLayout from its DEF
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS)

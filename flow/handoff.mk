@@ -11,7 +11,7 @@ $(HANDOFF)/$(1)/stamp: $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.spe
 	  $(2)/final_slow.lib $(2)/final_fast.lib $(2)/final_typical.lib $(HANDOFF)/$(1)/dmig_port/
 	@cp $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef $(HANDOFF)/$(1)/dmig_top/
 	@cp $(3) $(HANDOFF)/$(1)/dmig_top/final.gds
-	@cp $(4) $(dir $(4))flat_setup.rpt $(dir $(4))flat_hold.rpt $(dir $(4))flat_clock.rpt $(HANDOFF)/$(1)/dmig_top/
+	@cp $(firstword $(dir $(4)))flat_*.rpt $(HANDOFF)/$(1)/dmig_top/
 	@for level in dmig_port dmig_top; do \
 	  for mode in func shift; do \
 	    case $$$$level in \
@@ -27,8 +27,8 @@ $(HANDOFF)/$(1)/stamp: $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.spe
 	@touch $$@
 endef
 
-$(eval $(call handoff_set,before,$(PORT),$(TOP)/final.gds,$(TOP)/flat_slack.rpt))
-$(eval $(call handoff_set,after,$(ECO_PORT),$(ECO_TOP)/final.gds,$(ECO_TOP)/flat_slack.rpt))
+$(eval $(call handoff_set,before,$(PORT),$(TOP)/final.gds,$(TOP)/flat_slack.rpt $(FLAT_CORNER_REPORTS)))
+$(eval $(call handoff_set,after,$(ECO_PORT),$(ECO_TOP)/final.gds,$(ECO_TOP)/flat_slack.rpt $(ECO_FLAT_CORNER_REPORTS)))
 
 .PHONY: handoff
 handoff: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/stamp)
