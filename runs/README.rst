@@ -47,6 +47,8 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 58  dmig_port ECO, final      +27.75   0    +13.37 0            0   5,818    eco.rst
 59  both      ECO flat timing +17.68   0    +10.73 n/a          n/a n/a      eco.rst
 60  dmig_port ECO sign-off    +32.1    0    +13.3  n/a          72  n/a      eco.rst
+61  dmig_top  sign-off, whole killed   n/a  n/a    n/a          n/a n/a      signoff_top.rst
+62  dmig_top  ECO sign-off    +25.5    0    +10.4  n/a          314 n/a      signoff_top.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
