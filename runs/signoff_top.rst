@@ -112,8 +112,10 @@ the ir check. Of the 2,846 cells whose VDD pin lies more than 2% below the suppl
 in the host-buffer strip, the two rows between the partitions and the north core edge. The
 strip's M1 and M2 rails are 18 nm wide and run about 150 um along each partition. The drop
 is worst at the strip's west end above ``u_port0`` (3.7%), which suggests that the rails are
-fed only from the 10 um channels between the partitions and not from straps above them; the
-grid over the strip was not inspected in this session. The partitions' own
+fed only from the 10 um channels between the partitions and not from straps above them. In
+the final DEF the M7 straps over the partitions end at y = 235.7 um, below the strip's rows
+(238.1 to 238.9 um), and only short M5 pieces stand over the strip; whether any M6 shape
+joins those pieces to the mesh was not traced. The partitions' own
 supply pins read 2.3 to 2.5% on a 60 by 20 um map of the drop, which points at the M7 straps
 over the partitions (8.64 um pitch) and the M8 and M9 mesh (20 um pitch) as a second,
 smaller cause. The fix is in the top's grid (``flow/dmig_top/grid.tcl``): straps over the
