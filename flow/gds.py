@@ -45,8 +45,11 @@ missing = sorted(cell.name for cell in used if cell.name not in known and not ce
 allowed = [name for name in missing if arguments.allow_empty and name.startswith(tuple(arguments.allow_empty.split(",")))]
 if set(missing) - set(allowed):
     raise SystemExit(f"no GDS for {sorted(set(missing) - set(allowed))}")
+# the kit ships the memories as LEF abstracts with no layout: each stays an empty cell of its
+# name, a black box for the memory's own GDS, rather than the abstract's pin and obstruction
+# shapes drawn on the mask layers, which the kit's deck would judge as layout
 for cell in used:
-    if cell.name in known:
+    if cell.name in known or cell.name in allowed:
         cell.clear()
 for gds in arguments.gds:
     merge = db.LoadLayoutOptions()
@@ -61,4 +64,4 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 layout.write(arguments.output)
-print(f"gds: {arguments.output}, {len(used)} masters, {len(blocks)} blocks, {len(allowed)} kept as LEF geometry ({', '.join(allowed)})")
+print(f"gds: {arguments.output}, {len(used)} masters, {len(blocks)} blocks, {len(allowed)} kept as empty black boxes ({', '.join(allowed)})")
