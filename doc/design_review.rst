@@ -144,8 +144,9 @@ design.
        Placed utilization reaches 56 to 59%.
      - medium
      - The outline is sized at 52% of the expected placed area. With three
-       ways this gives 153.792 x 77.76 um for the partition and 718.848 x
-       239.76 um for the top.
+       ways this gave 153.792 x 77.76 um for the partition and 718.848 x
+       239.76 um for the top. The routed partition came to 50.7% in it, so
+       the die was narrowed to 150.336 x 77.76 um (52% routed).
      - ``tests/floorplan/check.tcl`` in CI (47% to 57% on the placed
        partition)
      - Passes in CI (47.9% at global placement). The partition came to

@@ -439,28 +439,25 @@ Partition
 ~~~~~~~~~
 
 The outline is sized at 52% utilization (cells, taps and macros over the
-core) of the expected placed design, not of the synthesis. The synthesized
-cell area is raised by the scan swap and by 20% for hold buffers at the macro
-inputs, taps, the clock tree and repair. The figures come from the synthesis
-at three ways.
+core) of the routed partition. The first outline was sized from the
+synthesis at three ways, raised by the scan swap and by 20% for hold
+buffers at the macro inputs, taps, the clock tree and repair (5,957 um2,
+153.792 x 77.76 um). The routed partition came to 5,810 um2 in it (run 57),
+which is 50.7%, so the die was narrowed to the routed figure:
 
 ==============================================  ===============================
 item                                            value
 ==============================================  ===============================
-synthesized cells                               2,529 um2
-scan swap, 5,031 flops x 0.073                  367 um2
-placed cells, (2,529 + 367) x 1.20              3,475 um2
-macros, 3 x 702.2 + 375.1                       2,482 um2
-placed total, 3,475 + 2,482                     5,957 um2
-core at 52%, 5,957 / 0.52                       11,455 um2
-core, 151.632 x 75.60                           11,463 um2
-die with a 1.08 um margin                       153.792 x 77.76 um (1.98:1)
+cells, taps and macros, routed (run 57)         5,810 um2
+core at 52%, 5,810 / 0.52                       11,173 um2
+core, 148.176 x 75.60                           11,202 um2
+die with a 1.08 um margin                       150.336 x 77.76 um (1.93:1)
+die area, within 11,700 um2                     11,690 um2
 ==============================================  ===============================
 
 The die width is a multiple of 0.864 um, so the middle of the south edge lies
-on the site and M5 track grid. Placed utilization was 48.8% before the clock
-tree and hold repair (run 20) and 50.8% after routing (run 28, 5,826 um2 of
-cells and macros).
+on the site and M5 track grid. The height keeps 18 pairs of M6 supply pins
+at 4.32 um.
 
 The ways form a bank in the middle of the die, centred in height. Their pins
 lie on one edge, so the first two ways are mirrored (MY, then R0) to face one
@@ -487,7 +484,7 @@ Top
 ~~~
 
 The four partitions sit along the north core edge, west to east, under a
-strip of rows 0.81 um high that holds the buffers of the host ports right
+strip of rows 5.67 um high that holds the buffers of the host ports right
 under their pins (flow/README.rst derives its height). Their pitch is a
 multiple of 0.432 um, so every copy lies on the same site and M5 track grid.
 A column at the west end holds the two second-level ways as a mirrored pair
@@ -499,20 +496,21 @@ row:
 item                                             value
 ===============================================  =================
 second-level column, 2 x 20.33 + 22 = 62.7       65 um
-partitions, 4 x 153.792                          615.168 um
-pitch                                            164.160 um
+partitions, 4 x 150.336                          601.344 um
+pitch                                            160.704 um
 channels, 3 x 10.368                             31.104 um
-east end of the row (core edge at 1.08 um)       712.368 um
-die width with the east margin                   718.848 um
-die height at 3:1                                239.76 um
-band south of the partitions                     159.84 um
+east end of the row (core edge at 1.08 um)       698.544 um
+die width at 3:1                                 718.848 um
+die height                                       239.76 um
+band south of the partitions                     154.17 um
 ===============================================  =================
 
 The channels between partitions are 10.37 um, within the limit of 12 um, and
 are closed to cells because their rows are too short for taps. The outline
-is set by the row and the aspect ratio, not by the top's area. The core is
-716.688 x 237.6 um (170,285 um2), of which the partitions take 4 x 11,958.9
-= 47,836 um2. In the routed top (run 30) the partitions and the top's
+is set by the row and the aspect ratio, not by the top's area, and the east
+end keeps about 19 um of rows beyond the last partition. The core is
+716.688 x 237.6 um (170,285 um2), of which the partitions take 4 x 11,690.1
+= 46,760 um2. In the routed top (run 30) the partitions and the top's
 macros take 57,418 um2 of the 64,589 um2 of cells and macros, so the top's
 own cells and macros fill about 14% of the 122,450 um2 beside the
 partitions.
@@ -608,8 +606,11 @@ Power grid
 Both levels have M1 and M2 rails and M5 and M6 straps at a pitch of 4.32 um.
 The M5 straps cross the macros and connect to their M4 supply pins. The
 partition's M6 straps are its supply pins. The top adds M7 straps over the
-whole die, which land on the partitions' M6 pins, and a mesh of M8 and M9
-straps at a 20 um pitch, whose M9 straps are the top's supply pins.
+whole die (8.64 um apart, 4.32 um over the partitions), which land on the
+partitions' M6 pins, M8 straps at 4.32 um and M9 straps at 10.044 um, whose M9
+straps are the top's supply pins. The M7, M8 and M9 straps over each
+partition are laid out from the middle of its supply pins, where the drop
+analysis draws a hardened block's current.
 
 The static IR drop limit of 3% of the supply per rail is split between the
 levels, since their drops add: 1.0% inside the partition and 2.0% at the top.

@@ -45,7 +45,7 @@ $(ECO_PORT)/final.inputs: $(ECO_PORT)/route.odb flow/final.tcl $(FLOW_COMMON) fl
 	$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(PORT_MACRO_LIBS))
 $(ECO_PORT)/final.odb: $(ECO_PORT)/final.inputs
 	@echo "eco: dmig_port final"
-	@$(FLOW_ENV) LEVEL=dmig_port RESULTS_DIR=$(ECO_PORT) SDC_FILE=constraints/dmig_port.sdc \
+	@$(FLOW_ENV) LEVEL=dmig_port RESULTS_DIR=$(ECO_PORT) SDC_FILE=constraints/dmig_port.sdc FINAL_FROM=route \
 	MACRO_LEFS="$(PORT_MACRO_LEFS)" MACRO_LIBS="$(PORT_MACRO_LIBS)" FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(PORT_MACRO_LIBS)" \
 	$(PNR) -log $(ECO_PORT)/final.log flow/final.tcl > /dev/null || { tail -20 $(ECO_PORT)/final.log; exit 1; }
 $(ECO_PORT)/final.def $(ECO_PORT)/final.v $(ECO_PORT)/final.spef: $(ECO_PORT)/final.odb ;

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/platform.tcl
 set level $::env(LEVEL)
 set results $::env(RESULTS_DIR)
 source $::env(FLOW_DIR)/$level/settings.tcl
-read_db $results/route.odb
+read_db $results/$::env(FINAL_FROM).odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -109,8 +109,10 @@ $(2)/cts.inputs: $(2)/place.odb $(3) flow/clock_tree.tcl flow/boundary_hold.tcl 
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8) $(PNR_CLOCK_TREE_ARGS_$(1)))
 $(2)/route.inputs: $(2)/cts.odb $(3) flow/route.tcl flow/boundary_hold.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8))
-$(2)/final.inputs: $(2)/route.odb $(3) flow/final.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
+$(2)/shift_hold.inputs: $(2)/route.odb $(3) flow/shift_hold.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8))
+$(2)/final.inputs: $(2)/$(FINAL_FROM_$(1)).odb $(3) flow/final.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
+	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8) $(FINAL_FROM_$(1)))
 $(2)/gds.inputs: $(2)/final.def flow/gds.py $(9) FORCE
 	$$(call content_stamp,$(TECH_LEF) $(CELL_LEFS) $(4) $(GDS_FILES))
 
@@ -126,7 +128,7 @@ $(2)/%.odb: $(2)/%.inputs
 	@echo "$(1): $$*"
 	@$(FLOW_ENV) LEVEL=$(1) RESULTS_DIR=$(2) SDC_FILE=$(3) MACRO_LEFS="$(4)" MACRO_LIBS="$(5)" \
 	$$(if $$(filter $$*,$(CORNER_STAGES)),FAST_LIB_FILES="$(FAST_LIB_FILES)" FAST_MACRO_LIBS="$(8)") \
-	CLOCK_TREE_ARGS="$(PNR_CLOCK_TREE_ARGS_$(1))" \
+	CLOCK_TREE_ARGS="$(PNR_CLOCK_TREE_ARGS_$(1))" FINAL_FROM=$(FINAL_FROM_$(1)) \
 	$$(PNR) -log $(2)/$$*.log flow/$$(STAGE_SCRIPT_$$*).tcl > /dev/null || { tail -20 $(2)/$$*.log; exit 1; }
 endef
 
@@ -136,10 +138,15 @@ STAGE_SCRIPT_gplace = global_place
 STAGE_SCRIPT_place = detail_place
 STAGE_SCRIPT_cts = clock_tree
 STAGE_SCRIPT_route = route
+STAGE_SCRIPT_shift_hold = shift_hold
 STAGE_SCRIPT_final = final
 
+# the top's shift paths through the reset bypasses get a hold repair of their own before fill
+FINAL_FROM_dmig_port = route
+FINAL_FROM_dmig_top = shift_hold
+
 # stages that time and repair at both corners
-CORNER_STAGES = cts route final
+CORNER_STAGES = cts route shift_hold final
 
 PORT_MACRO_LEFS = $(foreach m,$(PORT_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 PORT_MACRO_LIBS = $(foreach m,$(PORT_MACROS),$(KIT_LIBS)/$(m).lib)
@@ -244,3 +251,23 @@ $(TOP)/%.png: $(TOP)/%.def flow/pictures.py
 
 .PHONY: pictures
 pictures: $(foreach stage,place final,$(PORT)/$(stage).png $(TOP)/$(stage).png)
+
+# static drop estimate of the routed top, one supply net a session, in OpenROAD from the DEF
+# the partitions' power is their own sign-off figure (power_mw of the partition's run 60)
+IR_PARTITION_W ?= 0.0368
+IR_ACTIVITY ?= 0.1
+IR_ESTIMATE_LIBS = $(TYPICAL_LIB_FILES) $(foreach m,$(TOP_MACROS),$(KIT_LIBS)/$(m).lib) $(PORT)/final_typical.lib
+$(TOP)/ir_%.voltage.csv: $(TOP)/final.def $(TOP)/final.spef $(PORT)/final.lef flow/ir_estimate.tcl
+	@echo "dmig_top: drop estimate, $*"
+	@RESULTS_DIR=$(TOP) IR_NET=$* PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LEFS="$(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(PORT)/final.lef" \
+	LIB_FILES="$(IR_ESTIMATE_LIBS)" MACRO_LIBS= DEF_FILE=$(TOP)/final.def SPEF_FILE=$(TOP)/final.spef \
+	SIGNOFF_MODE=func SDC_FILE=constraints/dmig_top.sdc IR_ACTIVITY=$(IR_ACTIVITY) IR_VOLTS=0.7 IR_PARTITION=dmig_port IR_PARTITION_W=$(IR_PARTITION_W) \
+	openroad -no_splash -no_init -threads $(PNR_THREADS) -exit -log $(TOP)/ir_$*.log flow/ir_estimate.tcl > /dev/null \
+	|| { tail -20 $(TOP)/ir_$*.log; exit 1; }
+$(TOP)/ir_estimate.rpt: $(TOP)/ir_VDD.voltage.csv $(TOP)/ir_VSS.voltage.csv
+	@grep -h -A9 "IR report" $(TOP)/ir_VDD.log $(TOP)/ir_VSS.log > $@ || { echo "no IR report in $(TOP)/ir_*.log"; rm -f $@; exit 1; }
+	@cat $@
+
+.PHONY: ir-estimate
+ir-estimate: $(TOP)/ir_estimate.rpt

@@ -4,18 +4,18 @@ dmig_port,bench_copy_bytes_per_cycle,16
 dmig_port,bench_cycles,10609
 dmig_port,bench_hit_latency_cycles,7
 dmig_port,bench_req_per_cycle,1
-dmig_port,cell_area_um2,3281
-dmig_port,core_area_um2,11463.4
-dmig_port,die_area_um2,11958.9
+dmig_port,cell_area_um2,3254.3
+dmig_port,core_area_um2,11202.1
+dmig_port,die_area_um2,11690.1
 dmig_port,excepted_endpoints,0
 dmig_port,exceptions,3
-dmig_port,hold_slack_ns,0.013283
+dmig_port,hold_slack_ns,0.013814
 dmig_port,period_ns,1
-dmig_port,power_mw,36.8321
-dmig_port,setup_slack_ns,0.032144
+dmig_port,power_mw,36.773
+dmig_port,setup_slack_ns,0.031838
 dmig_port,synth_cells,15603
-dmig_port,timed_endpoints,20524
-dmig_port,wire_length_um,140797
+dmig_port,timed_endpoints,20500
+dmig_port,wire_length_um,139259
 dmig_port_eco,bench_batch_copy_bytes_per_cycle,11.315
 dmig_port_eco,bench_copy_bytes_per_cycle,16
 dmig_port_eco,bench_cycles,10609

@@ -28,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at the specification's 52% utilization: cells, taps and macros of the routed
+# partition (about 5,810 um2) over 52%, with the 1.08 um core margin, at about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 11700

@@ -1,11 +1,11 @@
 # floorplan
-set die_width 153.792
+set die_width 150.336
 set die_height 77.76
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_halo 2.0
 set way_channel 20.0
-set clock_pin_x 76.896
+set clock_pin_x 75.168
 set write_abstract 1
 
 # taps

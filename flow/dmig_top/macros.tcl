@@ -8,6 +8,7 @@ if {[llength $partitions] != 4} {
 }
 lassign [master_size dmig_port] partition_width partition_height
 set x [expr {ceil(($core_left + $west_column) / 0.432) * 0.432}]
+set partition_x $x
 set partition_bottom [expr {floor(($core_top - $partition_height) / 0.27 - $host_strip_rows - 1) * 0.27}]
 foreach partition $partitions {
   place_macro -macro_name $partition -location [list $x $partition_bottom] -orientation R0 -exact

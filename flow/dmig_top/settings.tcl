@@ -6,12 +6,14 @@ set site asap7sc7p5t
 set macro_halo 2.0
 set write_abstract 0
 set west_column 65.0
-set partition_pitch 164.16
+set partition_pitch 160.704
 set l2_channel 22.0
 set buffer_channel 20.0
 set buffer_x 270.0
-# rows between the partitions and the north core edge for the host ports' buffers
-set host_strip_rows 2
+# rows between the partitions and the north core edge for the host ports' buffers; 20 rows
+# leave room for a full M5 to M8 grid over them, which a strip of 2 rows inside the partitions'
+# halo did not (3.7% of static drop on its rails)
+set host_strip_rows 20
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -62,6 +64,8 @@ set clock_tree_options {
 set clock_macro_buffer BUFx8_ASAP7_75t_SL
 set clock_macro_reach 30
 set hold_margin 10
+# shift mode, repaired on the routed top by its own stage
+set shift_hold_margin 5
 set boundary_hold_margin 0
 set route_adjustments {}
 
