@@ -49,12 +49,25 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 60  dmig_port ECO sign-off    +32.1    0    +13.3  n/a          72  n/a      eco.rst
 61  dmig_top  sign-off, whole killed   n/a  n/a    n/a          n/a n/a      signoff_top.rst
 62  dmig_top  ECO sign-off    +25.5    0    +10.4  n/a          314 n/a      signoff_top.rst
+63  dmig_top  final           +41.60   0    +10.40 0            0   65,204   closure.rst
+64  dmig_top  drop estimate   n/a      n/a  n/a    n/a          n/a n/a      closure.rst
+65  dmig_port sign-off drc    n/a      n/a  n/a    n/a          0   n/a      closure.rst
+66  dmig_port sign-off, whole +32.1    0    +13.3  n/a          0   n/a      closure.rst
+67  dmig_port final           +27.74   0    +14.12 0            0   5,786    closure.rst
+68  dmig_port ECO, final      +27.73   0    +14.12 0            0   5,791    closure.rst
+69  both      flat timing     +20.22   0    -4.01  0            0   n/a      closure.rst
+70  both      final, flat     +14.59   0    +12.05 0            0   64,037   closure.rst
+71  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      closure.rst
+72  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      closure.rst
+73  dmig_port ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      closure.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
-rows the DRC column counts the deck's markers in its sampled windows, which all lie on the
-memories' own pin shapes (main_build.rst). Run 56 failed only its record of figures, which
-run 57 wrote again.
+rows the DRC column counts the deck's markers in its sampled windows. Up to run 62 they all lie
+on the memories' own pin shapes, which the GDS then carried (main_build.rst); from run 65 on the
+memories are empty cells in the GDS (closure.rst). Run 56 failed only its record of figures,
+which run 57 wrote again, and runs 71 and 72 are the same pair after the outline change. Run 72
+and run 73 end in SIGNOFF PASS.
 
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional
@@ -69,5 +82,5 @@ Pictures
 ``figures/`` holds a picture of each level after placement and after routing, drawn by
 ``make pictures`` (``flow/pictures.py``, KLayout) from ``build/LEVEL/place.def`` and
 ``build/LEVEL/final.def``. Memories are blue, partitions orange, clock cells red and other
-logic grey. The pictures were drawn from the layouts of runs 53 and 54 (commit 59e0a55), and
-``dmig_port_eco_final.png`` from the changed partition of run 58 (``make eco-pictures``).
+logic grey. The pictures were drawn from the layouts of runs 67 and 70 (commit 28e5103), and
+``dmig_port_eco_final.png`` from the changed partition of run 68 (``make eco-pictures``).

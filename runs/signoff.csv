@@ -21,18 +21,18 @@ dmig_port_eco,bench_copy_bytes_per_cycle,16
 dmig_port_eco,bench_cycles,10609
 dmig_port_eco,bench_hit_latency_cycles,7
 dmig_port_eco,bench_req_per_cycle,1
-dmig_port_eco,cell_area_um2,3286.2
-dmig_port_eco,core_area_um2,11463.4
-dmig_port_eco,die_area_um2,11958.9
+dmig_port_eco,cell_area_um2,3259.5
+dmig_port_eco,core_area_um2,11202.1
+dmig_port_eco,die_area_um2,11690.1
 dmig_port_eco,excepted_endpoints,0
 dmig_port_eco,exceptions,3
-dmig_port_eco,hold_slack_ns,0.013283
+dmig_port_eco,hold_slack_ns,0.013812
 dmig_port_eco,period_ns,1
-dmig_port_eco,power_mw,36.8324
-dmig_port_eco,setup_slack_ns,0.032132
+dmig_port_eco,power_mw,36.7734
+dmig_port_eco,setup_slack_ns,0.031837
 dmig_port_eco,synth_cells,15532
-dmig_port_eco,timed_endpoints,20524
-dmig_port_eco,wire_length_um,141006
+dmig_port_eco,timed_endpoints,20500
+dmig_port_eco,wire_length_um,139411
 dmig_top_eco,bench_batch_copy_bytes_per_cycle,11.315
 dmig_top_eco,bench_copy_bytes_per_cycle,16
 dmig_top_eco,bench_cycles,10609
