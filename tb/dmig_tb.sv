@@ -242,6 +242,12 @@ module dmig_tb;
 
   // monitor
 
+  // host pin records for the directed tests
+  longint last_accept [4] = '{default: -1};
+  longint ready_low_cycles [4] = '{default: 0};
+  longint watch_ready_from [4] = '{default: 0};
+  longint first_ready_low [4] = '{default: 0};
+
   bit freq_holding [4] = '{default: 0};
   bit [79:0] freq_held [4];
   bit hcpl_holding [4] = '{default: 0};
@@ -270,8 +276,17 @@ module dmig_tb;
         model::sample_pins(port, hreq_ready[port], freq_valid[port], freq_ready[port]);
 
       for (int port = 0; port < 4; port++)
-        if (hreq_valid[port] && hreq_ready[port])
+        if (hreq_valid[port] && hreq_ready[port]) begin
           model::host_accept(port, hreq_hdr[port]);
+          last_accept[port] = cycle;
+        end
+
+      for (int port = 0; port < 4; port++)
+        if (!hreq_ready[port]) begin
+          ready_low_cycles[port]++;
+          if (first_ready_low[port] < 0 && cycle >= watch_ready_from[port])
+            first_ready_low[port] = cycle;
+        end
 
       for (int port = 0; port < 4; port++) begin
         if (freq_holding[port] && (!freq_valid[port] || freq_hdr[port] != freq_held[port]))
@@ -401,6 +416,17 @@ module dmig_tb;
   bit [31:0] apb_reply_data;
   bit apb_reply_error;
 
+  // a core reset or one host request, placed a set number of cycles after
+  // the setup phase of the next APB access
+  localparam int TIMED_RESET = 0;
+  localparam int TIMED_REQUEST = 1;
+  int timed_offset = -1;
+  longint timed_cycle = -1;
+  int timed_kind = TIMED_RESET;
+  int timed_hold = 24;
+  int timed_port = 0;
+  bit [23:0] timed_hpn;
+
   initial begin
     forever begin
       int waits;
@@ -408,6 +434,10 @@ module dmig_tb;
       @(posedge pclk);
       #1;
       apb_first_cycle = cycle;
+      if (timed_offset >= 0) begin
+        timed_cycle = apb_first_cycle + timed_offset;
+        timed_offset = -1;
+      end
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = apb_request_write;
@@ -431,6 +461,9 @@ module dmig_tb;
       apb_request = 0;
     end
   end
+
+  // the watchdog, which long tests raise
+  longint watchdog_limit = 60000;
 
   // firmware state
 
@@ -832,6 +865,10 @@ module dmig_tb;
 
     static task core_reset(input int hold = 24);
       #(period_ns * real'(random_below(100)) / 100.0);
+      core_reset_now(hold);
+    endtask
+
+    static task core_reset_now(input int hold);
       rst_n = 1'b0;
       core_reset_fall = cycle;
       host_enable_written = 0;
@@ -1327,6 +1364,7 @@ module dmig_tb;
         wait_moves_done();
         wait_idle();
       end
+      fence_parking();
       finish_bench();
     endtask
 
@@ -1367,6 +1405,7 @@ module dmig_tb;
       wait_idle();
       if (drain_checks == 0)
         report_error("no copy started, drain not checked");
+      reset_in_fills();
       finish_bench();
     endtask
 
@@ -1453,6 +1492,7 @@ module dmig_tb;
         wait_moves_done();
       end
       quad_moves();
+      long_done_count();
       finish_bench();
     endtask
 
@@ -1716,6 +1756,7 @@ module dmig_tb;
         report_error($sformatf("only %0d status 2 completions", status2_count));
       random_traffic(4, 0, 4, 500);
       wait_cycles(1500);
+      l2_answer_reuse();
       finish_bench();
     endtask
 
@@ -1825,6 +1866,7 @@ module dmig_tb;
                                    misses_seen[port] - misses_before[port]));
         end
       end
+      fill_meets_fence();
       finish_bench();
     endtask
 
@@ -1941,6 +1983,7 @@ module dmig_tb;
       wait_moves_done();
       if (done_count != 1)
         report_error($sformatf("DONE_COUNT %0d after one move since the APB reset", done_count));
+      counter_read_reset();
       finish_bench();
     endtask
 
@@ -1958,6 +2001,340 @@ module dmig_tb;
       finish_bench();
     endtask
 
+    // directed tests of single hazards, which also close other tests
+
+    // each of them ends within 30,000 cycles
+    static task settle();
+      if (watchdog_limit < cycle + 30000)
+        watchdog_limit = cycle + 30000;
+      traffic_off();
+      wait_idle();
+      if (model::moves_in_flight() != 0)
+        wait_moves_done();
+      wait_idle();
+      stalls_off();
+      latencies_default();
+    endtask
+
+    static task send_and_wait(input int port, input bit [23:0] hpn);
+      host_send(port, hpn, 12'h0, 4'd2, 8'h00);
+      wait_idle();
+    endtask
+
+    // the table entry changes as firmware may change it while the hosts are stopped
+    static function void remap_page(int port, bit [23:0] hpn);
+      bit [21:0] dpn;
+      dpn = extra_dpn();
+      map_dpn[{2'(port), hpn}] = dpn;
+      write_entry({2'(port), hpn}, {1'b1, 9'h000, dpn});
+    endfunction
+
+    // Requests parked on a fenced page wait for the commit. While the copy
+    // runs, hits to other pages at one per cycle find the port ready at
+    // every edge.
+    static task fence_parking();
+      bit [23:0] page;
+      int number;
+      longint low_before;
+      longint start;
+      settle();
+      random_pages[0].delete();
+      for (int index = 0; index < 8; index++) begin
+        map_extra(0, {16'h7801, 8'(8'h20 + index)});
+        random_pages[0].push_back({16'h7801, 8'(8'h20 + index)});
+        host_send(0, {16'h7801, 8'(8'h20 + index)}, 12'h0, 0, 0);
+      end
+      page = {16'h7801, 8'h28};
+      map_extra(0, page);
+      host_send(0, page, 12'h0, 0, 0);
+      wait_idle();
+
+      push_one(0, page, free_page(), number);
+      wait_reading(number, 1);
+      for (int index = 0; index < 6; index++)
+        host_send(0, page, 12'(4 * index), 4'(index % 2), 8'(index + 1));
+      wait_cycles(40);
+      random_rate[0] = 1024;
+      random_on[0] = 1;
+      wait_cycles(20);
+
+      low_before = ready_low_cycles[0];
+      start = cycle;
+      while (moves[number].writes < 160 && cycle - start < 4000)
+        @(posedge clk);
+      $display("NOTE hreq0_ready low in %0d of %0d cycles of the copy, with 6 requests parked on its page",
+               ready_low_cycles[0] - low_before, cycle - start);
+      if (moves[number].table_written != 0)
+        report_error("bench: the commit came inside the window of the parking check");
+      if (ready_low_cycles[0] != low_before)
+        report_error($sformatf("hreq0_ready low in %0d cycles while requests waited on a fence and only hits were offered",
+                               ready_low_cycles[0] - low_before));
+      traffic_off();
+      wait_moves_done();
+      wait_idle();
+      read_back(0, page, 0, 6, 4);
+      wait_idle();
+    endtask
+
+    // A miss that passes the fence compare up to three edges before its
+    // page's fence arrives parks unflagged, and its fill must still be
+    // dropped while the fence holds. The page's set is full, so the miss
+    // takes the victim way and the fence probe the next one. A fill that
+    // lands would leave the old dpn in the lower way.
+    static task fill_meets_fence();
+      int victim;
+      int spill;
+      int dip;
+      int lag;
+      longint setup;
+      bit [31:0] misses;
+      bit [31:0] misses_after;
+      settle();
+      core_reset();
+      recover_core();
+      victim = 0;
+      spill = 0;
+      dip = -1;
+      lag = 0;
+      // Misses to one set that wait together are all placed in the same
+      // free way, so each set is filled one page at a time.
+      for (int index = 0; index < 3; index++) begin
+        map_extra(0, {16'(16'h7b10 + spill), 8'h30});
+        send_and_wait(0, {16'(16'h7b10 + spill), 8'h30});
+        spill++;
+      end
+
+      for (int round = 0; round < 5; round++) begin
+        bit [7:0] set;
+        bit [23:0] page;
+        int number;
+        set = 8'(8'h31 + round);
+        for (int index = 0; index < 3; index++) begin
+          map_extra(0, {16'(16'h7b20 + index), set});
+          send_and_wait(0, {16'(16'h7b20 + index), set});
+        end
+        while (victim == 2) begin
+          map_extra(0, {16'(16'h7b10 + spill), 8'h30});
+          send_and_wait(0, {16'(16'h7b10 + spill), 8'h30});
+          spill++;
+          victim = 0;
+        end
+
+        page = {16'h7b2f, set};
+        map_extra(0, page);
+        stage(free_page(), 4'b0001, one_hpn(0, page));
+        reg_read(PORT0_MISS, misses);
+        watch_ready_from[0] = cycle;
+        first_ready_low[0] = -1;
+        timed_kind = TIMED_REQUEST;
+        timed_port = 0;
+        timed_hpn = page;
+        // Round 0 finds the probe bubble. The others place the request three
+        // to six edges before it.
+        timed_offset = dip < 0 ? 12 : dip - lag - 3 - (round - 1);
+        last_accept[0] = -1;
+        push_staged(number);
+        setup = apb_first_cycle;
+        while ((last_accept[0] < 0 || first_ready_low[0] < 0) && cycle - setup < 4000)
+          @(posedge clk);
+        $display("NOTE fence race round %0d: request at %0d, probe bubble at %0d, cycles after the setup", round,
+                 last_accept[0] - setup, first_ready_low[0] - setup);
+        if (dip < 0) begin
+          dip = int'(first_ready_low[0] - setup);
+          lag = int'(last_accept[0] - setup) - 12;
+        end
+        wait_moves_done();
+        wait_idle();
+        reg_read(PORT0_MISS, misses_after);
+        victim = (victim + int'(misses_after - misses)) % 3;
+        for (int index = 0; index < 4; index++)
+          host_send(0, page, 12'(16 * index), 0, 0);
+        wait_idle();
+      end
+    endtask
+
+    // The second level's answer slots are reused in turn. A page that left
+    // slot 2 gets its update while a new lookup enters that slot, and the
+    // new page must keep its own dpn. After a core reset every lookup of a
+    // new page misses and takes the next slot.
+    static task l2_answer_reuse();
+      int lookups;
+      int serial;
+      // A new page's request takes eight cycles longer to reach its answer
+      // slot than the update takes after the acknowledge. The rounds place
+      // the request from two cycles early to two late.
+      int lead;
+      lead = -10;
+      settle();
+      core_reset();
+      recover_core();
+      lookups = 0;
+      serial = 0;
+      for (int round = 0; round < 5; round++) begin
+        bit [23:0] moved;
+        bit [23:0] late;
+        int number;
+        longint target;
+        do begin
+          map_extra(0, {8'h7d, 16'(serial)});
+          host_send(0, {8'h7d, 16'(serial)}, 12'h0, 4'd2, 8'h00);
+          serial++;
+          lookups++;
+        end while (lookups % 8 != 2);
+        moved = {8'h7d, 16'(serial)};
+        serial++;
+        map_extra(0, moved);
+        host_send(0, moved, 12'h0, 0, 0);
+        lookups++;
+        do begin
+          map_extra(0, {8'h7d, 16'(serial)});
+          host_send(0, {8'h7d, 16'(serial)}, 12'h0, 4'd2, 8'h00);
+          serial++;
+          lookups++;
+        end while (lookups % 8 != 2);
+        wait_idle();
+
+        late = {8'h7d, 16'(serial)};
+        serial++;
+        map_extra(0, late);
+        table_latency_low = 40;
+        table_latency_high = 40;
+        push_one(0, moved, free_page(), number);
+        while (moves[number].table_written == 0 && cycle < watchdog_limit)
+          @(posedge clk);
+        target = moves[number].first_table_cycle + 40 + lead + round;
+        while (cycle < target)
+          @(posedge clk);
+        #(period_ns * 0.2);
+        host_send(0, late, 12'h0, 0, 0);
+        lookups++;
+        wait_moves_done();
+        wait_idle();
+        latencies_default();
+        host_send(0, late, 12'h4, 0, 0);
+        host_send(0, moved, 12'h4, 0, 0);
+        wait_idle();
+      end
+    endtask
+
+    // A counter read waits for its snapshot. A long core reset that falls
+    // while it waits must still let it complete within 16 pclk cycles.
+    static task counter_read_reset();
+      bit [31:0] value;
+      settle();
+      for (int round = 0; round < 4; round++) begin
+        timed_kind = TIMED_RESET;
+        timed_hold = 300;
+        timed_offset = 4 + 4 * round;
+        reg_read(PORT0_ECC + 12'(4 * round), value, EITHER);
+        while (timed_cycle >= 0 || !rst_n)
+          @(posedge clk);
+        recover_core();
+      end
+    endtask
+
+    // A core reset in a stream of fills. The evicted pages come back from
+    // the second level at about one a cycle. Firmware then gives every page
+    // of the test a new entry before the hosts start, so that any fill held
+    // over the reset would show as an old dpn.
+    static task reset_in_fills();
+      bit [23:0] pages[$];
+      bit [23:0] evicted[$];
+      int victim;
+      settle();
+      core_reset();
+      recover_core();
+      for (int set = 0; set < 12; set++)
+        for (int index = 0; index < 4; index++) begin
+          map_extra(0, {16'(16'h7c01 + index), 8'(8'h50 + set)});
+          pages.push_back({16'(16'h7c01 + index), 8'(8'h50 + set)});
+        end
+      for (int index = 0; index < 3; index++) begin
+        for (int set = 0; set < 12; set++)
+          host_send(0, pages[4 * set + index], 12'h0, 4'd2, 8'h00);
+        wait_idle();
+      end
+      victim = 0;
+      for (int set = 0; set < 12; set++) begin
+        host_send(0, pages[4 * set + 3], 12'h0, 4'd2, 8'h00);
+        evicted.push_back(pages[4 * set + victim]);
+        victim = (victim + 1) % 3;
+      end
+      wait_idle();
+
+      watch_ready_from[0] = cycle;
+      first_ready_low[0] = -1;
+      foreach (evicted[index])
+        host_send(0, evicted[index], 12'h0, 4'd2, 8'h00);
+      // the first fill takes a write slot, and the stream lasts about ten cycles
+      while (first_ready_low[0] < 0 && cycle < watchdog_limit)
+        @(posedge clk);
+      wait_cycles(2);
+      core_reset_now(40);
+      foreach (pages[index])
+        remap_page(0, pages[index]);
+      recover_core();
+
+      map_extra(0, {16'h7c0f, 8'h60});
+      send_and_wait(0, {16'h7c0f, 8'h60});
+      foreach (pages[index])
+        host_send(0, pages[index], 12'h8, 4'd2, 8'h00);
+      wait_idle();
+    endtask
+
+    // DONE_COUNT crosses as a Gray count, whose bit 9 first changes at 512
+    // moves. Two hosts move one page each back and forth, so that the moves
+    // overlap in pairs and only the source and destination are written
+    // before each push.
+    static task long_done_count(input int count = 520);
+      bit [23:0] hpn;
+      bit [21:0] place [2][2];
+      int side [2];
+      bit error;
+      settle();
+      watchdog_limit = cycle + 64'(count) * 400 + 20000;
+      hpn = 24'h7e0000;
+      for (int host = 0; host < 2; host++) begin
+        place[host][0] = extra_dpn();
+        place[host][1] = extra_dpn();
+        map_page(host, hpn, place[host][0]);
+        side[host] = 0;
+        write_register(CMD_HPN0 + 12'(4 * host), 32'(hpn));
+      end
+      staged_hpn = {48'h0, hpn, hpn};
+      read_done_count();
+      for (int move = 0; move < count; move++) begin
+        int host;
+        int number;
+        int attempts;
+        host = move % 2;
+        while (model::moves_in_flight() >= 6) begin
+          wait_cycles(60);
+          read_done_count();
+        end
+        write_register(CMD_SRC, 32'(place[host][side[host]]));
+        write_register(CMD_DST, 32'(place[host][1 - side[host]]));
+        attempts = 0;
+        do begin
+          if (attempts != 0)
+            wait_cycles(100);
+          number = model::push_move(place[host][side[host]], place[host][1 - side[host]], 4'(1 << host),
+                                    staged_hpn, cycle);
+          reg_write(CMD_PUSH, 32'(1 << host), EITHER, error);
+          if (error)
+            model::cancel_move(number);
+          attempts++;
+        end while (error && attempts < 20);
+        if (error)
+          report_error("CMD_PUSH refused for 20 attempts");
+        side[host] = 1 - side[host];
+      end
+      wait_moves_done(8000);
+      $display("NOTE DONE_COUNT read %0d after %0d moves", done_count, count);
+      if (done_count < 512)
+        report_error($sformatf("DONE_COUNT %0d, the long run did not reach 512 moves", done_count));
+    endtask
+
     static task run_test(input string test);
       case (test)
         "workload": test_workload();
@@ -1973,6 +2350,20 @@ module dmig_tb;
         "r2_same_page_miss": test_r2_same_page_miss();
         "r2_reset_cases": test_r2_reset_cases();
         "xcheck": test_xcheck();
+        "fence_parking", "fill_meets_fence", "l2_answer_reuse", "counter_read_reset", "reset_in_fills",
+        "long_done_count": begin
+          start_bench();
+          latency_probe();
+          case (test)
+            "fence_parking": fence_parking();
+            "fill_meets_fence": fill_meets_fence();
+            "l2_answer_reuse": l2_answer_reuse();
+            "counter_read_reset": counter_read_reset();
+            "reset_in_fills": reset_in_fills();
+            default: long_done_count();
+          endcase
+          finish_bench();
+        end
         default: begin
           report_error($sformatf("unknown test %s", test));
           finish_run();
@@ -1982,11 +2373,24 @@ module dmig_tb;
 
   endclass
 
+  // timed actions
+  initial begin
+    forever begin
+      wait (timed_cycle >= 0);
+      while (cycle < timed_cycle)
+        @(posedge clk);
+      #(period_ns * 0.2);
+      if (timed_kind == TIMED_RESET)
+        bench::core_reset_now(timed_hold);
+      else
+        host_send(timed_port, timed_hpn, 12'h0, 4'd2, 8'h00);
+      timed_cycle = -1;
+    end
+  end
+
   // stop at the error limit, and the watchdog
   initial begin
-    longint limit;
-    limit = 60000;
-    void'($value$plusargs("cycles=%d", limit));
+    void'($value$plusargs("cycles=%d", watchdog_limit));
     forever begin
       @(posedge clk);
       if (stop_requested) begin
@@ -1994,8 +2398,8 @@ module dmig_tb;
         $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
         bench::finish_run();
       end
-      if (cycle > limit) begin
-        report_error($sformatf("watchdog: run not finished after %0d cycles", limit));
+      if (cycle > watchdog_limit) begin
+        report_error($sformatf("watchdog: run not finished after %0d cycles", watchdog_limit));
         bench::finish_run();
       end
     end
@@ -2008,6 +2412,7 @@ module dmig_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("error_limit=%d", error_limit));
     random_seed(seed);
+
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     $display("NOTE test %s seed %0d period %0.3f ns", test, seed, period_ns);
