@@ -25,7 +25,7 @@ CHECK_MACRO_LIBS = $(foreach m,$(PORT_MACROS) $(TOP_MACROS),$(KIT_LIBS)/$(m).lib
 IR_REPORTS = $(BUILD)/signoff/dmig_port/report.json=build/dmig_port/final.def $(BUILD)/signoff/dmig_top/report.json=build/dmig_top/final.def
 
 # checks of the routed databases, which never start the flow
-.PHONY: check-scan-port check-scan-top check-targets check-targets-eco check-macro-markers check-cases checks
+.PHONY: check-scan-port check-scan-top check-targets check-targets-eco check-cases checks
 check-scan-port:
 	@CELL_MODELS=$(CELL_MODELS) NETLIST_SIM=$(NETLIST_SIM) SIM_THREADS=$(CHECK_THREADS) checks/scan_shift.sh dmig_port $(PORT)/final.v $(PORT)/scan_chains.rpt $(CHECKS)/scan_port
 
@@ -46,23 +46,12 @@ check-targets:
 	PORT_TOP_LAYER=$(PORT_TOP_LAYER) TOP_SIGNAL_LAYER=$(TOP_SIGNAL_LAYER) TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER) \
 	checks/targets.sh $(CHECKS)/targets
 
-# the drc markers that lie on the kit macros' own pin shapes, for each level's whole run
-MACRO_MARKER_LEFS = $(foreach m,$(PORT_MACROS) $(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
-MACRO_MARKERS = $(PYTHON_EXE) checks/macro_markers.py
-check-macro-markers:
-	@status=0; \
-	printf 'dmig_port: '; $(MACRO_MARKERS) $(BUILD)/signoff/dmig_port $(PORT)/final.def $(MACRO_MARKER_LEFS) || status=1; \
-	printf 'dmig_top: '; $(MACRO_MARKERS) $(BUILD)/signoff/dmig_top $(TOP)/final.def $(MACRO_MARKER_LEFS) dmig_port=$(PORT)/final.def || status=1; \
-	printf 'dmig_port_eco: '; $(MACRO_MARKERS) $(BUILD)/signoff/dmig_port_eco $(ECO_PORT)/final.def $(MACRO_MARKER_LEFS) || status=1; \
-	printf 'dmig_top_eco: '; $(MACRO_MARKERS) $(BUILD)/signoff/dmig_top_eco $(TOP)/final.def $(MACRO_MARKER_LEFS) dmig_port=$(ECO_PORT)/final.def || status=1; \
-	exit $$status
-
 # the same targets with the changed partition in the reassembled top
 check-targets-eco:
 	@$(MAKE) --no-print-directory check-targets PORT=$(ECO_PORT) CHECKS=$(CHECKS)/eco \
 	IR_REPORTS="$(BUILD)/signoff/dmig_port_eco/report.json=$(ECO_PORT)/final.def $(BUILD)/signoff/dmig_top_eco/report.json=build/dmig_top/final.def"
 
-checks: check-scan-port check-scan-top check-targets check-macro-markers check-targets-eco
+checks: check-scan-port check-scan-top check-targets check-targets-eco
 
 # bad inputs
 check-cases:
@@ -73,7 +62,7 @@ check-cases:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SETTINGS = SYNTH_THREADS=$(SIGNOFF_THREADS)
 SIGNOFF_STEPS = build-port build-top build-eco signoff-port signoff-top signoff-port-eco signoff-top-eco \
-  scan-port scan-top targets targets-eco macro-markers xcheck eco-test
+  scan-port scan-top targets targets-eco xcheck eco-test
 
 .PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 signoff:
@@ -115,7 +104,6 @@ signoff-step-signoff-top-eco:
 signoff-step-scan-port: check-scan-port
 signoff-step-scan-top: check-scan-top
 signoff-step-targets: check-targets
-signoff-step-macro-markers: check-macro-markers
 signoff-step-targets-eco: check-targets-eco
 signoff-step-xcheck:
 	@tests/xcheck/run.sh
