@@ -99,7 +99,9 @@ scan_en, test_mode, scan_in, scan_out       south, at the west end
 ==========================================  ==================================
 
 Signals of the block route on M1 to M7. M8 and M9 carry power only, and the
-block's supply pins are on M9.
+block's supply pins are its M9 straps: 1.6 um wide over the whole height, a
+VSS and a VDD strap in every 10.044 um. The block's static drop was judged
+with every M9 strap fed, so the chip's grid must reach each of them.
 
 
 Hand-off views

@@ -60,6 +60,7 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 71  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      closure.rst
 72  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      closure.rst
 73  dmig_port ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      closure.rst
+74  dmig_top  ECO sign-off    +12.4    0    +12.0  n/a          0   n/a      closure.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
