@@ -98,7 +98,7 @@ Run Layout or check                         Setup     Hold      Result
 71  partition sign-off, whole               +31.8     +13.8     FAIL on record alone (outline)
 72  partition sign-off, whole, --record     +31.8     +13.8     SIGNOFF PASS, 28 checks
 73  partition ECO sign-off, whole, --record +31.8     +13.8     SIGNOFF PASS, 29 checks
-74  top sign-off after the ECO, whole       +12.4     +12.0     FAIL on two stale pending rows
+74  top sign-off after the ECO, whole       +12.4     +12.0     FAIL on three stale pending rows
 === ====================================== ========= ========= ===================================
 
 The sign-off rows give the sign-off's own slack, the layout rows the flow's final report, and
@@ -108,10 +108,11 @@ figure, its hold the shift FF figure.
 The top after the late change
 -----------------------------
 
-Run 74 (``signoff/dmig_top_eco.toml``, 12 sign-off threads, about three hours) passed every
-check that judges the design, among them drc on 346 windows, lvs, slack (42 of 42), crossings,
-electrical and the static drop. It ended FAIL because the pending rows of the drop, written for
-run 62, still stood while nothing failed under them::
+Run 74 (``signoff/dmig_top_eco.toml``, 12 sign-off threads, 3 h 25 min) passed 28 checks,
+among them drc on 346 windows, lvs, routing, slack (42 of 42), crossings, electrical and the
+static drop. It ended FAIL on ir and levels because three pending rows written for run 62 (the
+drop on each rail, and the levels row for the partition's old OPEN runs) still stood while
+nothing failed under them::
 
     PASS  drc          3 of 3 items passed, 3633 s
             note: the deck ran on 346 of the die's 1728 windows; --seed draws others
@@ -119,11 +120,16 @@ run 62, still stood while nothing failed under them::
     FAIL  ir           2 of 4 items passed, 8825 s
             fail pending/drop/VDD: nothing fails under the pending row dmig_top*:ir:drop/VDD: remove the row
             fail pending/drop/VSS: nothing fails under the pending row dmig_top*:ir:drop/VSS: remove the row
+    PASS  routing      6 of 6 items passed, 11911 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row dmig_top*:levels: remove the row
+    SIGNOFF FAIL dmig_top_eco (not signed off): 28 passed; failed: ir, levels
 
 The drop itself is 0.66% on VDD at u_port1's supply pins and 0.68% on VSS, against 3.69% and
 2.43% in run 62; with the partition's 0.37% the levels add to 1.03% and 1.05%. Setup at SS is
-+12.4 ps and hold at FF +12.0 ps, against +25.5 and +10.4 ps in run 62. The rows were removed
-after the run.
++12.4 ps and hold at FF +12.0 ps, against +25.5 and +10.4 ps in run 62. The clock reaches its
+last sink at 383.9 ps with 23.5 ps of skew, and the top has 45,482 placed cells. The rows were
+removed after the run.
 
 New tests after run 74
 ----------------------
