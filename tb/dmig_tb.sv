@@ -640,7 +640,9 @@ module dmig_tb;
         if (model::copy_running()) begin
           bit [31:0] status;
           reg_read(STATUS, status);
-          if (!status[0] || !status[1])
+          // the copy can end during the read, which takes several pclk cycles, so only a copy
+          // that still runs once the read is done holds STATUS to BUSY
+          if (model::copy_running() && (!status[0] || !status[1]))
             report_error($sformatf("STATUS %h while a copy runs, expected CORE_READY and BUSY", status));
         end
         wait_cycles(50);
