@@ -1,7 +1,7 @@
 Closure of the static drop, the memories' drc and the partition outline
 =====================================================================
 
-Runs 63 to 74, on the layouts of commit 28e5103. Every layout was made with 8
+Runs 63 to 79, on the layouts of commit 28e5103. Every layout was made with 8
 layout threads in the main build.
 
 Top static drop
@@ -99,6 +99,11 @@ Run Layout or check                         Setup     Hold      Result
 72  partition sign-off, whole, --record     +31.8     +13.8     SIGNOFF PASS, 28 checks
 73  partition ECO sign-off, whole, --record +31.8     +13.8     SIGNOFF PASS, 29 checks
 74  top sign-off after the ECO, whole       +12.4     +12.0     FAIL on three stale pending rows
+75  partition sign-off, whole, new tests    +31.8     +13.8     SIGNOFF PASS, 29 checks
+76  partition ECO sign-off, new tests       +31.8     +13.8     SIGNOFF PASS, 30 checks
+77  top mutants, STATUS check mended        n/a       n/a       baseline passes, 100% and 90%
+78  partition sign-off, whole, ea6d6d4      +31.8     +13.8     SIGNOFF PASS, 29 checks
+79  partition ECO sign-off, ea6d6d4         +31.8     +13.8     SIGNOFF PASS, 30 checks
 === ====================================== ========= ========= ===================================
 
 The sign-off rows give the sign-off's own slack, the layout rows the flow's final report, and
@@ -139,5 +144,12 @@ bench, coverage and mutants were run again on them (``--only``): 100% of mutants
 control mutants are caught (96.7% and 80% before), with three survivors left. The top's mutant
 run fails its baseline on one of them, the 520-move ``DONE_COUNT`` test, which reads STATUS
 without BUSY during a copy at cycle 174219 of 175239 in that run's reading of the RTL. The same
-test passes in the top's bench check and in gatesim on both netlists (24 of 24). It stays in,
-and stands in ``signoff/pending``.
+test passes in the top's bench check and in gatesim on both netlists (24 of 24).
+
+The cause was in the bench. ``wait_moves_done`` reads STATUS whenever the reference model has a
+copy running, and flags a clear BUSY bit. The read takes several pclk cycles, so a copy that
+ends during it leaves BUSY clear by the time the register is sampled. The check now also needs
+the copy to run once the read is done (commit ea6d6d4). The top's mutant run on that bench
+(run 77, ``signoff/dmig_top.toml --only mutants``) passes its baseline, catches 100% of
+mutants and 90% of control mutants, and leaves control survivors 94 and 107. Runs 78 and 79
+are the partition's whole runs on that bench.
