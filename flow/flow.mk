@@ -241,6 +241,25 @@ FLAT_CORNER_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNE
 .PHONY: flat-timing
 flat-timing: $(TOP)/flat_slack.rpt $(FLAT_CORNER_REPORTS)
 
+# placed cells by origin at each saved stage, a session a stage
+ORIGIN_STAGES_dmig_port = floorplan scan gplace place cts route final
+ORIGIN_STAGES_dmig_top = floorplan scan gplace place cts route shift_hold final
+define cell_origins
+$(2)/cell_origins.rpt: $(2)/final.odb flow/cell_origins.tcl
+	@rm -f $$@.new
+	@for stage in $$(ORIGIN_STAGES_$(1)); do \
+	  RESULTS_DIR=$(2) STAGE=$$$$stage REPORT=$$@.new $$(PNR) -log $(2)/cell_origins_$$$$stage.log flow/cell_origins.tcl > /dev/null \
+	  || { tail -5 $(2)/cell_origins_$$$$stage.log; rm -f $$@.new; exit 1; }; \
+	done
+	@mv $$@.new $$@
+	@cat $$@
+endef
+$(eval $(call cell_origins,dmig_port,$(PORT)))
+$(eval $(call cell_origins,dmig_top,$(TOP)))
+
+.PHONY: cell-origins
+cell-origins: $(PORT)/cell_origins.rpt $(TOP)/cell_origins.rpt
+
 # pictures of a level's layout, drawn by KLayout from its DEF
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS)
 
