@@ -259,9 +259,10 @@ purpose.
 Each port caches entries in a remap cache of ``REMAP_WAYS`` ways by 256 sets,
 indexed by ``hpn[7:0]`` with tag ``hpn[23:8]``. ``REMAP_WAYS`` is a parameter
 of ``dmig_port`` (3 to 5), the block is built with 3, and the testbench takes
-the value from the design. A page occupies at most one way of its port. A
-fill writes the way that already holds the tag, else an invalid way, else the
-way chosen by a round-robin victim pointer. Each way word is 64 bits:
+the value from the design. A page occupies at most one way of its port. The
+way of a fill is chosen when its miss is looked up: the way that holds the
+tag, else an invalid way, else the way chosen by a round-robin victim
+pointer. Each way word is 64 bits:
 
 =======  ===================================================================
 bits     content
@@ -572,9 +573,10 @@ gives 7.
 A request is timed only when it is certain to hit. That holds when the page
 is mapped, an earlier request to it at that port left on ``freq<i>`` before
 edge T, at most ``REMAP_WAYS`` different pages of its set have been requested
-at that port since the last core reset, no move has named a page of that set
-at that port since then, and no error has been placed in that port's remap
-cache. Requests that are not certain to hit are not timed.
+at that port since the last core reset, each of them first requested after
+every earlier one had left on ``freq<i>``, no move has named a page of that
+set at that port since then, and no error has been placed in that port's
+remap cache. Requests that are not certain to hit are not timed.
 
 Contention is any event besides the lookup that can hold a request in the
 port: a replay, a remap-cache write (fill, commit, fence probe or
@@ -669,6 +671,12 @@ resource.
    * - Requests to different pages of one set at one port
      - Independent. Up to ``REMAP_WAYS`` pages of a set are cached together.
        Order among them is free.
+   * - Misses to different pages of one set that wait at once
+     - Known weakness of the frozen design. Each miss is given the way that
+       was free at its lookup, so they can take the same way, and each fill
+       overwrites the one before. Every answer carries its own dpn, and only
+       the page of the last fill stays cached. The others miss again on their
+       next request.
    * - Misses to one page at one port
      - One miss request to the second level. Later requests to the page wait
        for its fill and leave in order behind the first.

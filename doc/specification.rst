@@ -192,8 +192,13 @@ Remap cache
 
 A page occupies at most one way of a port. The port raises one miss per hpn.
 A request that misses while an older request to the same hpn is parked or in
-the pipeline waits for that fill and sends no miss. A fill writes
-the way that already holds the tag, else an invalid way, else the victim. A
+the pipeline waits for that fill and sends no miss. A fill writes the way
+chosen at the lookup of its miss: the way that holds the tag, else an invalid
+way, else the victim. Misses to different pages of one set that wait at once
+can therefore be given the same invalid way, and only the last of their fills
+stays cached. This is a known weakness of the frozen design: the answers are
+right, and the lost pages miss again. Choosing the way when the fill is
+written would keep up to ``REMAP_WAYS`` of them. A
 fill is dropped when its hpn is fenced in its write cycle, and also when a
 fence for its hpn arrived at any time after its miss was sent. The
 outstanding miss is flagged when the fence arrives. The waiting requests

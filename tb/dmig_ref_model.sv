@@ -68,6 +68,8 @@ package dmig_ref_model;
   longint first_sent[bit [25:0]];
   bit page_requested[bit [25:0]];
   int set_population[bit [9:0]];
+  bit [25:0] set_pages[bit [9:0]][$];
+  bit set_crowded[bit [9:0]];
   bit set_moved[bit [9:0]];
   bit key_moved[bit [25:0]];
 
@@ -269,9 +271,17 @@ package dmig_ref_model;
         if (!set_population.exists(set_key))
           set_population[set_key] = 0;
         set_population[set_key]++;
+        // a new page looked up while an earlier page of the set waits for its
+        // fill can be given the same way, and one of the two fills is lost
+        if (set_pages.exists(set_key))
+          foreach (set_pages[set_key][index])
+            if (!first_sent.exists(set_pages[set_key][index]) || first_sent[set_pages[set_key][index]] >= cycle)
+              set_crowded[set_key] = 1;
+        set_pages[set_key].push_back(request.key);
       end
       request.timed = mapped(request.key) && first_sent.exists(request.key) && first_sent[request.key] < cycle
-                      && set_population[set_key] <= SAFE_WAYS && !set_moved.exists(set_key);
+                      && set_population[set_key] <= SAFE_WAYS && !set_moved.exists(set_key)
+                      && !set_crowded.exists(set_key);
 
       opcode = header[55:52];
       if (!request.unmapped && (opcode == 0 || opcode == 1)) begin
@@ -863,6 +873,8 @@ package dmig_ref_model;
       first_sent.delete();
       page_requested.delete();
       set_population.delete();
+      set_pages.delete();
+      set_crowded.delete();
       set_moved.delete();
       key_moved.delete();
       read_fifo.delete();

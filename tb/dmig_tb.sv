@@ -1443,6 +1443,7 @@ module dmig_tb;
         end
         wait_cycles(600);
       end
+      refetch_meets_fence();
       finish_bench();
     endtask
 
@@ -1741,6 +1742,67 @@ module dmig_tb;
       end
     endtask
 
+    // A second-level hit of port 0 while a slow table read heads the answer
+    // queue, then slower reads behind it and sixteen misses of port 0 that
+    // wait for room. Misses of ports 2 and 3 take the places that the head
+    // frees. The page has a double-bit error at every second read, so each
+    // request to it alone misses once and then hits its fill. Every request
+    // must complete.
+    static task miss_queue_behind_hit();
+      bit [23:0] page;
+      bit [31:0] errors_before;
+      bit [31:0] errors_after;
+      int reads;
+      settle();
+      page = window_hpn(double_tag, 8'he8);
+      map_extra(0, page);
+      for (int index = 0; index < 7; index++)
+        map_extra(1, {16'h7f01, 8'(index)});
+      for (int port = 2; port < 4; port++)
+        for (int index = 0; index < 2; index++)
+          map_extra(port, {16'h7f02, 8'(index)});
+      for (int index = 0; index < 20; index++)
+        map_extra(0, {16'h7f00, 8'(8'h20 + index)});
+      send_and_wait(0, page);
+      reg_read(PORT0_ECC, errors_before);
+
+      // the slow read at the head, then the hit behind it
+      table_latency_low = 400;
+      table_latency_high = 400;
+      reads = table_reads;
+      host_send(1, {16'h7f01, 8'h00}, 12'h0, 4'd2, 8'h00);
+      while (table_reads == reads && cycle < watchdog_limit)
+        @(posedge clk);
+      host_send(0, page, 12'h0, 4'd2, 8'h00);
+      wait_cycles(60);
+
+      // six slower reads fill the queue
+      table_latency_low = 700;
+      table_latency_high = 700;
+      reads = table_reads;
+      for (int index = 1; index < 7; index++)
+        host_send(1, {16'h7f01, 8'(index)}, 12'h0, 4'd2, 8'h00);
+      while (table_reads - reads < 6 && cycle < watchdog_limit)
+        @(posedge clk);
+      latencies_default();
+      wait_cycles(20);
+      for (int port = 2; port < 4; port++)
+        for (int index = 0; index < 2; index++)
+          host_send(port, {16'h7f02, 8'(index)}, 12'h0, 4'd2, 8'h00);
+      wait_cycles(20);
+
+      // sixteen misses of port 0 wait, the page among them
+      host_send(0, {16'h7f00, 8'h20}, 12'h0, 4'd2, 8'h00);
+      host_send(0, page, 12'h4, 4'd2, 8'h00);
+      for (int index = 1; index < 20; index++)
+        host_send(0, {16'h7f00, 8'(8'h20 + index)}, 12'h0, 4'd2, 8'h00);
+      wait_idle(4000);
+      reg_read(PORT0_ECC, errors_after);
+      if (errors_after[31:16] - errors_before[31:16] != 2)
+        report_error($sformatf("bench: %0d uncorrectable lookups for two requests that should each miss once",
+                               errors_after[31:16] - errors_before[31:16]));
+    endtask
+
     static task test_dr12_unmapped();
       start_bench();
       latency_probe();
@@ -1869,6 +1931,7 @@ module dmig_tb;
         end
       end
       fill_meets_fence();
+      fills_in_one_set();
       finish_bench();
     endtask
 
@@ -1907,8 +1970,10 @@ module dmig_tb;
       wait_idle();
 
       exact_miss_window();
-      if (double_errors)
+      if (double_errors) begin
         double_and_parity_errors();
+        miss_queue_behind_hit();
+      end
       finish_bench();
     endtask
 
@@ -2337,6 +2402,112 @@ module dmig_tb;
         report_error($sformatf("DONE_COUNT %0d, the long run did not reach 512 moves", done_count));
     endtask
 
+    // Misses to different pages of one empty set wait together for their
+    // table reads. Each is given the way that was free at its lookup, so the
+    // fills overwrite each other and only the last page stays cached. Every
+    // answer is still checked, and the second round reports the pages that
+    // stayed.
+    static task fills_in_one_set();
+      settle();
+      for (int pages = 2; pages <= 3; pages++) begin
+        bit [7:0] set;
+        bit [31:0] misses_before;
+        bit [31:0] misses_after;
+        bit [31:0] second_round;
+        int reads;
+        int answers;
+        longint start;
+        set = 8'(8'ha0 + pages);
+        if (set_population.exists({2'b00, set}))
+          report_error($sformatf("bench: set %h of port 0 was used before the fill test", set));
+        for (int index = 0; index < pages; index++)
+          map_extra(0, {16'(16'h7f01 + index), set});
+
+        reg_read(PORT0_MISS, misses_before);
+        table_latency_low = 200;
+        table_latency_high = 200;
+        reads = table_reads;
+        answers = table_answers;
+        for (int index = 0; index < pages; index++)
+          host_send(0, {16'(16'h7f01 + index), set}, 12'h0, 0, 0);
+        start = cycle;
+        while (table_reads - reads < pages && cycle - start < 2000)
+          @(posedge clk);
+        if (table_reads - reads < pages || table_answers != answers)
+          report_error($sformatf("bench: the %0d misses to set %h did not wait together (%0d table reads, %0d answers)",
+                                 pages, set, table_reads - reads, table_answers - answers));
+        wait_idle();
+        latencies_default();
+        reg_read(PORT0_MISS, misses_after);
+        $display("NOTE %0d misses to set %h waited together and raised PORT0_MISS by %0d", pages, set,
+                 misses_after - misses_before);
+
+        // one page at a time, so that a lost page finds an invalid way
+        misses_before = misses_after;
+        for (int index = 0; index < pages; index++) begin
+          host_send(0, {16'(16'h7f01 + index), set}, 12'h4, 0, 0);
+          wait_idle();
+        end
+        reg_read(PORT0_MISS, misses_after);
+        second_round = misses_after - misses_before;
+        $display("NOTE set %h: PORT0_MISS %0d before the second round and %0d after it, %0d of %0d pages stayed cached",
+                 set, misses_before, misses_after, second_round < pages ? pages - int'(second_round) : 0, pages);
+      end
+    endtask
+
+    // A replay that misses again can park in the cycle in which its page's
+    // fence arrives, and it must still wait for the commit. Fourteen
+    // requests to one page take the first entries. A later miss to another
+    // page of the set is placed in the same free way, so the last replays
+    // find the fill overwritten and park again. The push's setup phase is
+    // six pclk edges after the grid edge, and the rounds move the requests
+    // by one cycle across the park of the fourteenth entry.
+    static task refetch_meets_fence();
+      settle();
+      core_reset();
+      recover_core();
+      table_latency_low = 30;
+      table_latency_high = 30;
+      for (int round = 0; round < 5; round++) begin
+        bit [23:0] page;
+        bit [23:0] spill;
+        int number;
+        longint grid;
+        page = {16'h7a41, 8'(8'h70 + round)};
+        spill = {16'h7a42, 8'(8'h70 + round)};
+        map_extra(0, page);
+        map_extra(0, spill);
+        stage(free_page(), 4'b0001, one_hpn(0, page));
+
+        @(posedge pclk);
+        #1;
+        grid = cycle;
+        fork
+          begin
+            repeat (5)
+              @(posedge pclk);
+            #2;
+            push_staged(number);
+          end
+        join_none
+        while (cycle < grid + 3 + round)
+          @(posedge clk);
+        #(period_ns * 0.2);
+        for (int index = 0; index < 14; index++)
+          host_send(0, page, 12'(16 * index), 4'd2, 8'h00);
+        host_send(0, spill, 12'h0, 4'd2, 8'h00, 10);
+        wait fork;
+        if (apb_first_cycle != grid + 60)
+          report_error($sformatf("bench: push setup at cycle %0d, planned for %0d", apb_first_cycle, grid + 60));
+
+        wait_moves_done();
+        wait_idle();
+        host_send(0, page, 12'h100, 4'd2, 8'h00);
+        wait_idle();
+      end
+      latencies_default();
+    endtask
+
     static task run_test(input string test);
       case (test)
         "workload": test_workload();
@@ -2353,7 +2524,7 @@ module dmig_tb;
         "r2_reset_cases": test_r2_reset_cases();
         "xcheck": test_xcheck();
         "fence_parking", "fill_meets_fence", "l2_answer_reuse", "counter_read_reset", "reset_in_fills",
-        "long_done_count": begin
+        "refetch_meets_fence", "long_done_count", "fills_in_one_set": begin
           start_bench();
           latency_probe();
           case (test)
@@ -2362,6 +2533,8 @@ module dmig_tb;
             "l2_answer_reuse": l2_answer_reuse();
             "counter_read_reset": counter_read_reset();
             "reset_in_fills": reset_in_fills();
+            "fills_in_one_set": fills_in_one_set();
+            "refetch_meets_fence": refetch_meets_fence();
             default: long_done_count();
           endcase
           finish_bench();
