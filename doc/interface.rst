@@ -688,6 +688,12 @@ resource.
        mapping in another way, and later requests can leave with the old
        dpn. The late change drops such a fill and its requests replay. Tests
        of the frozen design do not align a fill with a commit on purpose.
+   * - Request to a fenced page in the cycle in which the port takes the
+       commit
+     - Known hazard of the frozen design. The request can leave with the
+       old dpn after the copy. The late change parks it, and it replays
+       with dst after the commit. Tests of the frozen design do not align a
+       request with a commit on purpose.
    * - Fill for a page fenced after its miss was sent (any other edge)
      - The fill is dropped and the waiting requests replay. While the fence
        holds they park. After the commit they miss again and get the new

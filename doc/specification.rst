@@ -696,9 +696,20 @@ they are, the RTL change is a patch in ``eco/`` that is applied to a copy, and t
 its own sign-off configuration with the same limits. The run record lists the instances
 added, removed and resized.
 
+A second race of the same commit was found later, between a request and the commit. A
+request that enters the pipeline in the cycle in which the partition takes the commit is
+fenced, but its way read comes before the commit's write. The release, two cycles later,
+cleared the fence bits of requests in flight, so the request was no longer fenced at the
+decision, hit the old word and left with the old dpn after the copy. A write sent so is lost.
+The late change also keeps the fence bits in the pipeline, so that every request fenced at
+entry parks, and at the park it keeps only the fences whose slot is still active. The
+request then replays after the commit and hits the new word. This part is a second patch
+in ``eco/`` and the same ECO. It rewires four NOR2 inputs and adds two OR2 cells.
+
 The directed tests in ``tests/eco`` (``make eco-test``) align a fill with a commit. The
 partition bench builds the case above at the partition's pins and checks that every
 request leaves with the new dpn and that one way holds the page. The write-path bench
 drives a commit and a fill into one slot for the same page, for another tag, for another
-set and for the commit's own way. Both fail on the frozen RTL and pass on the patched
-copy.
+set and for the commit's own way. A third bench sends a request at each offset from three
+cycles before the commit to four after it and checks that every one leaves with the new
+dpn. All three fail on the frozen RTL and pass on the patched copy.

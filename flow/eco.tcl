@@ -127,6 +127,82 @@ foreach iterm $moved {
 add_cell OR2x2_ASAP7_75t_R eco_plan_fill_live_or2 [list $fill_net $stale] $live
 lappend changed_nets $fill_net
 
+# fence bits through a release
+# a register by its RTL name, whatever cell suffix synthesis gave it
+proc flop_named {register} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$register\$" [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] registers named $register"
+  }
+  return [lindex $found 0]
+}
+proc nor_of {register} {
+  set net [[$register findITerm D] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+      if {![string match NOR2x* [[$gate getMaster] getName]]} {
+        error "eco: [$register getName] is fed by [[$gate getMaster] getName], not a NOR2"
+      }
+      return $gate
+    }
+  }
+  error "eco: [$register getName] has no driver"
+}
+# the NOR2 input that is not the given net
+proc other_input {gate net} {
+  set others [lmap iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq $net} continue
+    set iterm
+  }]
+  if {[llength $others] != 1} {
+    error "eco: [$gate getName] does not read [$net getName] on exactly one input"
+  }
+  return [lindex $others 0]
+}
+
+# each stage register takes its predecessor through a NOR2 with the release mask; both inputs
+# of that NOR2 now take the predecessor's QN, so the stage keeps the bit
+set rewired {}
+for {set bit 0} {$bit < 2} {incr bit} {
+  set release_net {}
+  for {set stage 1} {$stage < 3} {incr stage} {
+    set previous [[[flop_named "stage_fence\[[expr {$stage - 1}]\]\[$bit\]"] findITerm QN] getNet]
+    set gate [nor_of [flop_named "stage_fence\[$stage\]\[$bit\]"]]
+    set mask_pin [other_input $gate $previous]
+    set mask_net [$mask_pin getNet]
+    if {$release_net ne {} && $mask_net ne $release_net} {
+      error "eco: stage $stage of fence bit $bit reads [$mask_net getName], not [$release_net getName]"
+    }
+    set release_net $mask_net
+    $mask_pin disconnect
+    $mask_pin connect $previous
+    lappend rewired "[$gate getName]/[[$mask_pin getMTerm] getName] from [$mask_net getName] to [$previous getName]"
+    lappend changed_nets $previous $mask_net
+  }
+
+  # the park keeps only the fences that still hold: the NOR2 of result_fence takes
+  # release_mask or a slot that is no longer active
+  set fenced [[[flop_named "stage_fence\[2\]\[$bit\]"] findITerm QN] getNet]
+  set gate [nor_of [flop_named "result_fence\[$bit\]"]]
+  set mask_pin [other_input $gate $fenced]
+  if {[$mask_pin getNet] ne $release_net} {
+    error "eco: result_fence\[$bit\] reads [[$mask_pin getNet] getName], not the release mask [$release_net getName]"
+  }
+  set inactive [[[flop_named "slot_active\[$bit\]"] findITerm QN] getNet]
+  set gone [new_net eco_fence_gone_$bit]
+  add_cell OR2x2_ASAP7_75t_R eco_fence_gone_or2_$bit [list $release_net $inactive] $gone
+  $mask_pin disconnect
+  $mask_pin connect $gone
+  lappend rewired "[$gate getName]/[[$mask_pin getMTerm] getName] from [$release_net getName] to [$gone getName]"
+  lappend changed_nets $release_net $inactive $gone
+}
+
 # places at the centre of each cell's pins, then legal sites with every other cell held
 proc centre_of {inst} {
   set xs {}
@@ -201,6 +277,9 @@ foreach inst $added {
 puts $eco_report "removed 0"
 puts $eco_report "resized 0"
 puts $eco_report "rewired [llength $moved] loads of [$fill_net getName] to [$live getName]"
+foreach line $rewired {
+  puts $eco_report "rewired $line"
+}
 close $eco_report
 
 write_db $results/route.odb

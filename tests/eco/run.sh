@@ -42,6 +42,7 @@ write_lists() {
               tests/eco/fill_commit_tb.sv; do
     echo "$file" >> "$out/fill_commit_tb.$name.f"
   done
+  sed "s#tests/eco/fill_commit_tb.sv#tests/eco/fence_release_tb.sv#" "$out/fill_commit_tb.$name.f" > "$out/fence_release_tb.$name.f"
 }
 
 write_lists "$patched" patched || exit 1
@@ -50,7 +51,7 @@ write_lists "$root/rtl" frozen || exit 1
 failures=0
 
 for name in patched frozen; do
-  for bench in write_path_tb fill_commit_tb; do
+  for bench in write_path_tb fill_commit_tb fence_release_tb; do
     log=$out/$bench.$name.log
     timeout 60 "$sim" "$out/$bench.$name.f" "$bench" > "$log" 2>&1
     status=$?
@@ -74,7 +75,7 @@ for name in patched frozen; do
         failures=$((failures + 1))
       fi
     fi
-    printf '%-15s %-8s %s\n' "$bench" "$name" "$result"
+    printf '%-16s %-8s %s\n' "$bench" "$name" "$result"
   done
 done
 
