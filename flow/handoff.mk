@@ -4,7 +4,7 @@ HANDOFF_SETS = before after
 
 define handoff_set
 $(HANDOFF)/$(1)/stamp: $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.spef $(2)/final.lef $(2)/final_slow.lib $(2)/final_fast.lib $(2)/final_typical.lib \
-  $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(3) $(4) flow/handoff.tcl $(FLOW_COMMON) constraints/dmig_port.sdc constraints/dmig_top.sdc
+  $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(3) $(4) flow/handoff.tcl flow/manifest.py $(FLOW_COMMON) constraints/dmig_port.sdc constraints/dmig_top.sdc
 	@echo "hand-off: $(1)"
 	@rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/dmig_port $(HANDOFF)/$(1)/dmig_top
 	@cp $(2)/final.odb $(2)/final.def $(2)/final.gds $(2)/final.v $(2)/final.spef $(2)/final.lef \
@@ -24,6 +24,8 @@ $(HANDOFF)/$(1)/stamp: $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.spe
 	  done; \
 	done
 	@sed -n '/^# partition budgets/,/^\[\[macro\]\]/p' signoff/dmig_port.toml | sed '$$$$d' > $(HANDOFF)/$(1)/dmig_port/budgets.toml
+	@$(PYTHON_EXE) flow/manifest.py $(HANDOFF)/$(1) dmig_port=$(2) dmig_top=$(TOP) \
+	  dmig_top/final.gds=$(3) dmig_top/flat_=$(firstword $(dir $(4))) > $(HANDOFF)/$(1)/manifest.txt
 	@touch $$@
 endef
 
