@@ -77,3 +77,57 @@ The flat timing (``make eco-top``) linked the top's final netlist with the chang
 partition's netlist and extraction in all four places. The top's database is unchanged, and
 its GDS is merged again around the changed partition's GDS. The top's ECO sign-off run is in
 ``signoff_top.rst``.
+
+Second part: request against commit
+------------------------------------
+
+A directed top-level test found a second race of the commit on the frozen RTL (commit
+f495aca's bench with one more test, not kept in the bench). Each of 24 rounds warmed a page,
+moved it with a table latency of 10 cycles, and sent one request N cycles after the move's
+first table write. At N = 15 the reference model flagged::
+
+    BENCH ERROR at cycle 19857: freq0 hpn 7b554f sent with dpn 0c0010, not allowed now (mapping 0c0010)
+
+The request entered the pipeline in the cycle in which the partition took the commit
+(``commit_now``). It was fenced at entry, its way read came before the commit's write, and
+the release two cycles later cleared its fence bit in flight, so the decision found it
+unfenced and sent it with the old dpn after the copy. ``eco/fence_release.patch`` keeps the
+fence bits through the pipeline and lets the park keep only fences whose slot is still
+active. The same test then passed on the patched RTL, and the bench's 12 runs passed on it
+too (``--only bench`` on ``signoff/dmig_top_eco.toml``, 16 of 16).
+
+``flow/eco.tcl`` applies it after the fill compare. Each fence stage register is fed by a
+NOR2 of its predecessor's QN and the release mask, and the script finds these by the
+registers' names, so that both inputs of each NOR2 now take the predecessor's QN. The NOR2
+of each ``result_fence`` bit reads, in place of the release mask, a new OR2 of the mask and
+the QN of ``slot_active``. The partition bench ``tests/eco/fence_release_tb.sv`` sends one
+request at each offset from three cycles before the commit to four after it. The frozen RTL
+sends the request at offset 0 with the old dpn, and a copy with only the pipeline half of
+the fix leaves it parked behind a fence that never releases. The patched copy passes.
+
+=================================== =============== ====================== ==========
+Measure                             fill compare    both parts (c743ed0)   limit
+                                    (runs 68-79)
+=================================== =============== ====================== ==========
+cells added, removed, resized       35, 0, 0        37, 0, 0               0 removed
+cells moved                         0               0                      0
+nets rerouted                       95              104
+partition setup, flow SS            +27.73 ps       +27.73 ps              0
+partition hold, flow                +14.12 ps       +14.12 ps              0
+flat setup, SS                      +14.59 ps       +14.59 ps              0
+flat hold, FF, func and shift       +12.05 ps       +12.05 ps              0
+partition abstract (LEF)            unchanged       unchanged
+=================================== =============== ====================== ==========
+
+The two OR2x2 cells stand at (60.9, 68.3) and (58.0, 58.6) um beside the fence registers,
+and the detailed route left no violation. The sign-off's rtl check of
+``signoff/dmig_port_eco.toml`` proves the changed netlist against the patched RTL
+(``--only rtl,frozen``)::
+
+    PASS  frozen       6 of 6 items passed, 102 s
+    PASS  rtl          7 of 7 items passed, 291 s
+            note: not a full proof: 125 of 15038 compare points rest on 20000 random cycles
+
+As before, the 125 compare points are the correction registers. The spares were not used
+for this part either: they lie in the way channels, and the fence registers sit in the
+pipeline 20 um away.
