@@ -101,7 +101,11 @@ scan_en, test_mode, scan_in, scan_out       south, at the west end
 Signals of the block route on M1 to M7. M8 and M9 carry power only, and the
 block's supply pins are its M9 straps: 1.6 um wide over the whole height, a
 VSS and a VDD strap in every 10.044 um. The block's static drop was judged
-with every M9 strap fed, so the chip's grid must reach each of them.
+with every M9 strap fed, so the chip's grid must reach each of them. Of the
+3% drop allowed on each rail, the partition uses 0.37% and the top 0.66% on
+VDD and 0.68% on VSS, 1.03% and 1.05% in all, which leaves the chip about 2%
+for its own grid and bumps. These figures rest on the memories' typical
+views and are estimates.
 
 
 Hand-off views
@@ -113,7 +117,8 @@ the partition, before and after the late change:
 =============  ==============================================================
 view           content
 =============  ==============================================================
-GDS            layout with the kit's cells and macros merged
+GDS            layout with the kit's cells merged; the memories are empty
+               cells of their own names, black boxes as the kit ships them
 LEF            abstract with pins, obstructions and supply pins
 Liberty        timing model of the block at SS (0.63 V, 100 C) and FF
                (0.77 V)
@@ -124,7 +129,9 @@ SDC            constraints, one file for function mode and one for scan shift
 
 Timing of the top is reported flat across both levels with the parasitics of
 both, and the partition budgets are handed over with it. The Liberty models
-rest on the macros' typical view and their figures are estimates.
+rest on the macros' typical view and their figures are estimates. Each set
+carries a manifest with every file's size, checksum and the build file it
+was copied from. The set after the late change is the one to integrate.
 
 
 Firmware
@@ -187,3 +194,32 @@ refused until they have. Firmware writes ``TABLE_BASE`` and then ``CTRL``
 with the values in use, since a write of either copies both. It then reads
 the table entries of the moves it had pushed to find which completed, and
 pushes the others again.
+
+
+Limitations
+-----------
+
+The block to integrate is the one after the late change. The frozen design
+has two hazards of the commit that the late change removes, and its tests do
+not provoke either on purpose:
+
+* A fill planned into the commit's write slot for the same page can install
+  the old mapping in another way.
+* A request that enters a port in the cycle in which it takes the commit can
+  leave with the old device page after the copy, so a write sent then is
+  lost.
+
+These weaknesses remain after the late change:
+
+* Misses to different pages of one set that wait together take the same
+  way, so only the page of the last fill stays cached and the others miss
+  again. Answers are correct.
+* Inside the block, the partition's inputs ``hcpl_ready`` and ``hreq_valid``
+  pass through logic before their first flop. The block's own ports are
+  registered, so the budgets above are not affected.
+* Power, static drop and every path through a memory rest on the memories'
+  typical-only views.
+* The DRC deck checks a sample of windows in each run, and other draws have
+  been run on further windows (``runs/closure.rst``).
+
+What is signed off and what is still open is listed in the README.
