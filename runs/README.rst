@@ -66,6 +66,9 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 77  dmig_top  sign-off muts   n/a      n/a  n/a    n/a          n/a n/a      closure.rst
 78  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      closure.rst
 79  dmig_port ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      closure.rst
+80  dmig_top  sign-off, whole +12.4    0    +12.0  n/a          0   n/a      closure.rst
+81  dmig_port ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      closure.rst
+82  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      closure.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
@@ -73,7 +76,7 @@ rows the DRC column counts the deck's markers in its sampled windows. Up to run 
 on the memories' own pin shapes, which the GDS then carried (main_build.rst); from run 65 on the
 memories are empty cells in the GDS (closure.rst). Run 56 failed only its record of figures,
 which run 57 wrote again, and runs 71 and 72 are the same pair after the outline change. Runs 72,
-73, 75, 76, 78 and 79 end in SIGNOFF PASS, the last two on the bench of commit ea6d6d4.
+73, 75, 76, 78, 79 and 80 to 82 end in SIGNOFF PASS, 80 to 82 on the inputs of commit c743ed0.
 
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional

@@ -33,6 +33,24 @@ dmig_port_eco,setup_slack_ns,0.031837
 dmig_port_eco,synth_cells,15532
 dmig_port_eco,timed_endpoints,20500
 dmig_port_eco,wire_length_um,139411
+dmig_top,bench_batch_copy_bytes_per_cycle,11.315
+dmig_top,bench_copy_bytes_per_cycle,16
+dmig_top,bench_cycles,10609
+dmig_top,bench_hit_latency_cycles,7
+dmig_top,bench_req_per_cycle,1
+dmig_top,cell_area_um2,7349.19
+dmig_top,core_area_um2,170285
+dmig_top,die_area_um2,172351
+dmig_top,excepted_endpoints,1676
+dmig_top,exceptions,11
+dmig_top,hold_slack_ns,0.01203
+dmig_top,max_delays_ns,1
+dmig_top,period_ns,1
+dmig_top,power_mw,205.68
+dmig_top,setup_slack_ns,0.012351
+dmig_top,synth_cells,27574
+dmig_top,timed_endpoints,49326
+dmig_top,wire_length_um,487205
 dmig_top_eco,bench_batch_copy_bytes_per_cycle,11.315
 dmig_top_eco,bench_copy_bytes_per_cycle,16
 dmig_top_eco,bench_cycles,10609
