@@ -16,7 +16,7 @@ CI_TOP_EARLY ?= $(TOP)/synth.v
 CI_XCHECK ?= required
 
 CI_STEPS = tools function-port function-top flow-port flow-top early-port early-top equiv-port \
-  floorplan-port floorplan-top floorplan-cases xcheck eco
+  floorplan-port floorplan-top floorplan-cases xcheck eco bench-extra
 CI_SETTINGS = SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 
 # every step runs in order and the first failure stops the rest, unless make is given -k
@@ -125,3 +125,22 @@ ci-xcheck:
 # the late change's directed tests
 .PHONY: ci-eco
 ci-eco: eco-test
+
+# directed tests of the top outside the sign-off bench: they pass on the RTL, and
+# the bad copy of the RTL (each .sed in tests/bench_extra applied to its file) must fail them
+BENCH_EXTRA = $(BUILD)/bench_extra
+.PHONY: bench-extra ci-bench-extra
+bench-extra:
+	@tests/bench_extra/run.sh rtl $(BENCH_EXTRA)/rtl
+	@rm -rf $(BENCH_EXTRA)/bad_rtl && mkdir -p $(BENCH_EXTRA) && cp -r rtl $(BENCH_EXTRA)/bad_rtl && \
+	sed -i -f tests/bench_extra/miss_fifo_no_reset.sed $(BENCH_EXTRA)/bad_rtl/top/dmig_l2_miss_fifo.sv && \
+	! cmp -s rtl/top/dmig_l2_miss_fifo.sv $(BENCH_EXTRA)/bad_rtl/top/dmig_l2_miss_fifo.sv || \
+	{ echo "bench-extra FAIL: the bad copy equals the RTL"; exit 1; }
+	@if tests/bench_extra/run.sh $(BENCH_EXTRA)/bad_rtl $(BENCH_EXTRA)/bad > $(BENCH_EXTRA)/bad.log 2>&1; then \
+	  echo "bench-extra FAIL: the tests pass on the miss queue without its pointer reset"; exit 1; \
+	elif ! grep -q "verdict 'BENCH FAIL" $(BENCH_EXTRA)/bad.log; then \
+	  echo "bench-extra FAIL: the run on the bad copy ended without the bench's FAIL line"; cat $(BENCH_EXTRA)/bad.log; exit 1; \
+	else \
+	  echo "bench-extra: the tests fail on the miss queue without its pointer reset, as they must"; \
+	fi
+ci-bench-extra: bench-extra
