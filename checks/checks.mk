@@ -87,8 +87,10 @@ signoff-step-build-eco:
 	@$(MAKE) --no-print-directory eco
 
 # only a PASS verdict counts, because OPEN leaves the level unsigned
+# SIGNOFF_FLAGS = --release applies the release bars, under which nothing may be open
+SIGNOFF_FLAGS ?=
 define signoff_level
-	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) > $(CHECKS)/signoff_$(1).log 2>&1; status=$$?; \
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_$(1).log 2>&1; status=$$?; \
 	tail -n 40 $(CHECKS)/signoff_$(1).log; \
 	grep -q '^SIGNOFF PASS' $(CHECKS)/signoff_$(1).log || { echo "$(1): no SIGNOFF PASS (exit $$status)"; exit 1; }
 endef
