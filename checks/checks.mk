@@ -90,6 +90,7 @@ signoff-step-build-eco:
 # SIGNOFF_FLAGS = --release applies the release bars, under which nothing may be open
 SIGNOFF_FLAGS ?=
 define signoff_level
+	@mkdir -p $(CHECKS)
 	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(CHECKS)/signoff_$(1).log 2>&1; status=$$?; \
 	tail -n 40 $(CHECKS)/signoff_$(1).log; \
 	grep -q '^SIGNOFF PASS' $(CHECKS)/signoff_$(1).log || { echo "$(1): no SIGNOFF PASS (exit $$status)"; exit 1; }
