@@ -120,10 +120,13 @@ view           content
 GDS            layout with the kit's cells merged; the memories are empty
                cells of their own names, black boxes as the kit ships them
 LEF            abstract with pins, obstructions and supply pins
-Liberty        timing model of the block at SS (0.63 V, 100 C) and FF
-               (0.77 V)
+Liberty        timing model of the partition at SS (0.63 V, 100 C), FF
+               (0.77 V, 0 C) and TT (0.70 V, 25 C), each written in a
+               session of its own
 netlist        routed Verilog netlist
-SPEF           extracted parasitics
+SPEF           extracted parasitics, one file a level that serves every
+               corner: the kit has one set of extraction rules, which the
+               sign-off command also applies to the slow and the fast corner
 SDC            constraints, one file for function mode and one for scan shift
 =============  ==============================================================
 
