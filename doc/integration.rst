@@ -83,20 +83,22 @@ Outline and pin sides
 ---------------------
 
 The block is a rectangle of 718.848 x 239.76 um. Its pins lie on these
-sides:
+sides and layers (read from the top's routed DEF, ``build/dmig_top/final.def``,
+of the release build):
 
-==========================================  ==================================
-pins                                        place
-==========================================  ==================================
-hreq<i>, hcpl<i>                            north, over partition i, 0 to 3
+==========================================  ===============================  =====
+pins                                        place                            layer
+==========================================  ===============================  =====
+hreq<i>, hcpl<i>                            north, over partition i, 0 to 3  M5
                                             west to east
-freq<i>, fcpl<i>                            south, under partition i
-cp\_                                        south, southwest of the centre
-tbl\_                                       south, west of the centre
-clk, pclk, rst_n, prst_n                    southwest corner
-apb\_                                       west, near the southwest corner
-scan_en, test_mode, scan_in, scan_out       south, at the west end
-==========================================  ==================================
+freq<i>, fcpl<i>                            south, under partition i         M5
+cp\_                                        south, southwest of the centre   M5
+tbl\_                                       south, west of the centre        M5
+clk, pclk, rst_n, prst_n                    southwest corner, south edge     M5
+apb\_                                       west, near the southwest corner  M4
+scan_en, test_mode, scan_in, scan_out       south, at the west end           M5
+VDD, VSS                                    M9 straps over the whole height  M9
+==========================================  ===============================  =====
 
 Signals of the block route on M1 to M7. M8 and M9 carry power only, and the
 block's supply pins are its M9 straps: 1.6 um wide over the whole height, a

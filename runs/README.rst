@@ -69,6 +69,9 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 80  dmig_top  sign-off, whole +12.4    0    +12.0  n/a          0   n/a      closure.rst
 81  dmig_port ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      closure.rst
 82  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      closure.rst
+83  dmig_top  ECO sign-off    +12.4    0    +12.0  n/a          0   n/a      release.rst
+84  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      release.rst
+85  dmig_port ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      release.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
@@ -77,6 +80,9 @@ on the memories' own pin shapes, which the GDS then carried (main_build.rst); fr
 memories are empty cells in the GDS (closure.rst). Run 56 failed only its record of figures,
 which run 57 wrote again, and runs 71 and 72 are the same pair after the outline change. Runs 72,
 73, 75, 76, 78, 79 and 80 to 82 end in SIGNOFF PASS, 80 to 82 on the inputs of commit c743ed0.
+Runs 83 to 85 are release runs (``--release``) in a fresh clone of commit 3b5f55f on a new
+machine (``release.rst``): 84 and 85 end in SIGNOFF PASS, and 83 in SIGNOFF FAIL on levels and
+record, because it was started before run 85 had judged the changed partition.
 
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional
