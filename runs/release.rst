@@ -129,6 +129,13 @@ made after run 85 (``signoff run signoff/dmig_top_eco.toml --only levels``, its 
     PASS  levels       1 of 1 items passed, 99 s
     SIGNOFF PARTIAL dmig_top_eco (not signed off): 1 passed; not run: ...
 
+A run of levels and power alone, also after run 85 (``--only levels,power``, its own
+``--out``), passed both and gave the top's power with its partitions as the record has it::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: power_mw=205.68
+    SIGNOFF PARTIAL dmig_top_eco (not signed off): 2 passed; not run: ...
+
 Its other 28 checks passed, with setup +12.4 ps at SS, hold +12.0 ps at FF and every other
 recorded figure within the record. Its static drop (0.542% on VDD, 0.535% on VSS) left the
 partitions' current out for the same reason, so it is below the 0.66% and 0.68% of the
