@@ -53,6 +53,26 @@ check-targets-eco:
 
 checks: check-scan-port check-scan-top check-targets check-targets-eco
 
+# further drc draws of the partition, each a sign-off run of the drc check alone with its own
+# seed and folder, and the count of the partition's windows that the draws have checked
+DRC_SEEDS ?= 41 42 43 44 45 46 47 48
+DRC_DRAW_THREADS ?= 3
+DRC_DRAW_DIRS ?= $(BUILD)/signoff/dmig_port $(wildcard $(BUILD)/drc_draws/s*)
+PORT_DRC_COLUMNS = 16
+PORT_DRC_ROWS = 8
+.PHONY: drc-draws drc-windows
+drc-draws:
+	@mkdir -p $(BUILD)/drc_draws
+	@for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/dmig_port.toml --only drc --seed $$seed -j $(DRC_DRAW_THREADS) --out $(BUILD)/drc_draws/s$$seed \
+	    > $(BUILD)/drc_draws/s$$seed.log 2>&1; \
+	  grep -q '^PASS  drc' $(BUILD)/drc_draws/s$$seed.log || { tail -5 $(BUILD)/drc_draws/s$$seed.log; echo "seed $$seed: drc did not pass"; exit 1; }; \
+	  echo "seed $$seed: drc passed"; \
+	done
+	@$(MAKE) --no-print-directory drc-windows DRC_DRAW_DIRS="$(BUILD)/signoff/dmig_port $(addprefix $(BUILD)/drc_draws/s,$(DRC_SEEDS))"
+drc-windows:
+	@$(PYTHON_EXE) checks/drc_windows.py $(PORT)/final.def $(PORT_DRC_COLUMNS) $(PORT_DRC_ROWS) $(DRC_DRAW_DIRS)
+
 # bad inputs
 check-cases:
 	@tests/cases/checks/run.sh $(CHECKS)/cases $(sort $(wildcard tests/cases/checks/*.sed))
