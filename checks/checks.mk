@@ -57,7 +57,7 @@ checks: check-scan-port check-scan-top check-targets check-targets-eco
 # seed and folder, and the count of the partition's windows that the draws have checked
 DRC_SEEDS ?= 41 42 43 44 45 46 47 48
 DRC_DRAW_THREADS ?= 3
-DRC_DRAW_DIRS ?= $(BUILD)/signoff/dmig_port $(wildcard $(BUILD)/drc_draws/s*)
+DRC_DRAW_DIRS ?= $(BUILD)/signoff/dmig_port $(patsubst %/drc,%,$(wildcard $(BUILD)/drc_draws/s*/drc))
 PORT_DRC_COLUMNS = 16
 PORT_DRC_ROWS = 8
 .PHONY: drc-draws drc-windows
