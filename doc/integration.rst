@@ -15,7 +15,10 @@ Clocks
 ``clk`` runs at 1.0 GHz and enters at the southwest corner, where the chip's
 clock spine ends. Inside the block the insertion delay from the ``clk`` pin to
 any flop or macro is at most 600 ps, and the skew across the partitions and
-the top is at most 100 ps. ``pclk`` runs at 100 MHz and may have any phase and
+the top is at most 100 ps. Measured across both levels on the release build
+(``make check-targets-eco`` after run 88, ``runs/release.rst``), ``clk``
+reaches its 29,025 sinks in 381.0 to 428.1 ps, a skew of 47.1 ps, and
+``pclk`` its 1,517 sinks in 213.5 to 229.2 ps, a skew of 15.7 ps. ``pclk`` runs at 100 MHz and may have any phase and
 frequency relation to ``clk``, because every crossing goes through a
 synchronizer. In scan shift both clocks run at 100 MHz. Both clocks must run
 while their reset is asserted.
@@ -224,7 +227,9 @@ These weaknesses remain after the late change:
   registered, so the budgets above are not affected.
 * Power, static drop and every path through a memory rest on the memories'
   typical-only views.
-* The DRC deck checks a sample of windows in each run, and other draws have
-  been run on further windows (``runs/closure.rst``).
+* The DRC deck checks a sample of windows in each run. Further draws have
+  been run on the partition (``make drc-draws``), and some of its windows,
+  over the memories or holding only fill and taps, have never been drawn
+  (``runs/release.rst``).
 
 What is signed off and what is still open is listed in the README.

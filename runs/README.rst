@@ -72,6 +72,13 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 83  dmig_top  ECO sign-off    +12.4    0    +12.0  n/a          0   n/a      release.rst
 84  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      release.rst
 85  dmig_port ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      release.rst
+86  dmig_port ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      release.rst
+87  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      release.rst
+88  dmig_top  ECO sign-off    +12.4    0    +12.0  n/a          0   n/a      release.rst
+89  dmig_port sign-off, whole +31.8    0    +13.8  n/a          0   n/a      release.rst
+90  dmig_top  sign-off, whole +12.4    0    +12.0  n/a          0   n/a      release.rst
+91  dmig_port ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      release.rst
+92  dmig_top  ECO sign-off    +12.4    0    +12.0  n/a          0   n/a      release.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
@@ -82,7 +89,11 @@ which run 57 wrote again, and runs 71 and 72 are the same pair after the outline
 73, 75, 76, 78, 79 and 80 to 82 end in SIGNOFF PASS, 80 to 82 on the inputs of commit c743ed0.
 Runs 83 to 85 are release runs (``--release``) in a fresh clone of commit 3b5f55f on a new
 machine (``release.rst``): 84 and 85 end in SIGNOFF PASS, and 83 in SIGNOFF FAIL on levels and
-record, because it was started before run 85 had judged the changed partition.
+record, because it was started before run 85 had judged the changed partition. Runs 86 to 88
+are release runs in a fresh clone of commit bdf83ff on a second new machine, each partition's
+run before its top's, and runs 89 to 92 come from one whole ``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit 67484ab (``release.rst``); all of them end
+in SIGNOFF PASS.
 
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional

@@ -166,3 +166,185 @@ one whole run of ``signoff/dmig_top_eco.toml --release`` after run 85 in the sam
     targets: 14 passed, 0 failed
 
 The two drop lines rest on run 83's top figure, which is not valid (above).
+
+Release builds on a second new machine
+--------------------------------------
+
+Before the next session the machine was replaced again, and every cache folder, the first
+release clone among them, was gone. Two fresh clones were then made from the committed files,
+each with ``build/`` linked to an empty cache folder:
+
+- ``/work/release`` at commit bdf83ff, run step by step in the order that ``make signoff``
+  keeps (each partition's run before its top's), runs 86 to 88;
+- ``/work/release2`` at commit 67484ab, where ``make signoff SIGNOFF_FLAGS=--release`` ran
+  once, whole, runs 89 to 92 (below).
+
+The commits after 3b5f55f change documentation, ``runs/`` and the make targets of the drc
+draws (``checks/checks.mk``, ``checks/drc_windows.py``); no RTL, constraint, flow script or
+sign-off configuration changed.
+
+This machine is several times faster than the last: the three builds took 70, 298 and 291 s,
+and a whole top run 1 h 37 min at 12 sign-off threads, where the previous machine took 3 h
+09 min.
+
+Steps in ``/work/release``, with their exit status and time (2026-12-22)::
+
+    build-port         exit 0      70 s   to 16:18
+    build-top          exit 0     298 s   to 16:22
+    build-eco          exit 0     291 s   to 16:27
+    signoff-port-eco   exit 0     362 s   to 16:33   run 86, 12 threads, SIGNOFF PASS
+    signoff-port       exit 0    1080 s   to 16:51   run 87,  3 threads beside run 88, SIGNOFF PASS
+    signoff-top-eco    exit 0    5793 s   to 18:10   run 88, 12 threads, SIGNOFF PASS
+    targets-eco        exit 0       9 s   to 18:10   14 passed, 0 failed
+
+A release run of ``signoff/dmig_top.toml`` was started at 17:10 beside run 88, at 6 threads,
+to use the cores that run 88's single-threaded checks left idle. Together the two held all
+but 0.9 GB of the machine's 47 GB after twelve minutes, and a guard script stopped the second
+run, as it was set to, so that run 88 went on. That run gave no verdict and is not counted.
+The top before the late change was then left to the whole ``make signoff`` below.
+
+Flat timing of both levels equals the earlier builds' in every mode and corner (func SS setup
++14.59 ps, FF hold +12.05 ps; the table above), and the ECO again added 37 cells and removed,
+resized and moved none. ``make handoff`` passed in 25 s; its two manifests equal
+``runs/handoff_before.txt`` and ``runs/handoff_after.txt`` line for line, but for the commit in
+their first line and the checksums of the three GDS files of each set, whose sizes are equal.
+Every other hand-off file, databases, DEF, netlists, SPEF, LEF, Liberty, SDC, budgets and flat
+timing reports, is therefore byte for byte the one that the previous machine built.
+
+Verdict lines::
+
+    run 86  SIGNOFF PASS dmig_port_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    run 87  SIGNOFF PASS dmig_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    run 88  PASS  levels       1 of 1 items passed, 0 s
+            PASS  record       20 of 20 items passed, 0 s
+            SIGNOFF PASS dmig_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Run 88's figures: setup +12.4 ps at SS, hold +12.0 ps at FF, power 205.68 mW with its four
+partitions, 487,210 um of wire, every one within the record. Its ir check took the longest
+(3,693 s from the start), then the timing corners (3,929 s), the constraint checks (5,095 s)
+and routing (5,779 s).
+
+``make check-targets-eco`` after run 88, on a valid drop of both levels::
+
+    pass  insertion_clk          428.1 ps at u_l2_cache.g_way[1].u_way.u_macro/clk, 29025 sinks (at most 600)
+    pass  skew_clk               47.1 ps, 381.0 to 428.1 ps over partitions and top (at most 100)
+    pass  insertion_pclk         229.2 ps at u_apb_regs.u_storage.g_entry[0].stored_command[108]$_DFF_P_/CLK, 1517 sinks (at most 600)
+    pass  skew_pclk              15.7 ps, 213.5 to 229.2 ps over partitions and top (at most 100)
+    pass  dmig_port_slvt_share   1.40% (269 of 19218 standard cells, fill and taps aside; at most 35%)
+    pass  dmig_port_outline      150.336 x 77.760 um, 1.93:1 (2:1 within 10%)
+    pass  dmig_port_utilization  51.70% of 11202.1 um2 (52% within 0.5 points)
+    pass  dmig_port_routing_layers 19567 routed nets, signals up to M6 (at most M6), supplies up to M6 (at most M6), 0 nets too high
+    pass  dmig_top_slvt_share    4.98% (2265 of 45482 standard cells, fill and taps aside; at most 35%)
+    pass  dmig_top_outline       718.848 x 239.760 um, 3.00:1 (3:1 within 10%)
+    pass  dmig_top_partition_channels 4 partitions, channels 10.368 10.368 10.368 um (at most 12)
+    pass  dmig_top_routing_layers 47133 routed nets, signals up to M7 (at most M7), supplies up to M9 (at most M9), 0 nets too high
+    pass  ir_drop_VDD            1.027% = 0.366 + 0.661 (levels summed, at most 3%)
+    pass  ir_drop_VSS            1.052% = 0.375 + 0.677 (levels summed, at most 3%)
+    targets: 14 passed, 0 failed
+
+This replaces the check on run 83's invalid drop above: summed over both levels the drop is
+1.027% on VDD and 1.052% on VSS, as in the earlier main build.
+
+Further drc draws of the partition
+----------------------------------
+
+Each drc run checks 36 of the partition's 128 windows, drawn by the sign-off command, which
+names them by draw order only. ``make drc-draws`` runs the drc check alone with further seeds,
+each into its own folder, and ``make drc-windows`` (``checks/drc_windows.py``) places each
+drawn window on the 16 by 8 grid from the supply straps that the cut trims to it, checks that
+no run draws one cell twice, and counts the cells drawn at least once. Its first two ways of
+placing a window (the narrowest layer of 8 to 16 um, then the joined narrow layers) failed on
+windows near the east edge and on cells kept whole across a window's edge; the count then
+ended with exit 1 rather than guessing, and the strap rule replaced them. Its two bad-input
+cases (``tests/cases/checks/drc_windows_*``) are caught.
+
+In ``/work/release`` the default draw of run 87 and seeds 2 to 14, 31 to 38 and 41 to 56
+(``make drc-draws DRC_SEEDS=...``, in two lanes of 3 threads, 6 to 7 min a draw) all passed,
+and the count over these 38 draws is::
+
+    runs: 38
+    windows checked at least once: 107 of 128
+    never checked: 0, 9, 15, 16, 32, 33, 36, 43, 51, 52, 56, 63, 64, 65, 67, 78, 83, 95, 120, 126, 127
+      window 0: 0 logic, 2432 fill, 32 tap cells
+      window 9: 7 logic, 2737 fill, 0 tap cells
+      window 15: no standard cell
+      window 16: 0 logic, 2736 fill, 36 tap cells
+      window 32: 0 logic, 2812 fill, 37 tap cells
+      window 33: 0 logic, 3219 fill, 0 tap cells
+      window 36: no standard cell
+      window 43: no standard cell
+      window 51: no standard cell
+      window 52: no standard cell
+      window 56: no standard cell
+      window 63: no standard cell
+      window 64: 0 logic, 2812 fill, 37 tap cells
+      window 65: 7 logic, 3177 fill, 0 tap cells
+      window 67: no standard cell
+      window 78: 21 logic, 2436 fill, 24 tap cells
+      window 83: no standard cell
+      window 95: 0 logic, 2719 fill, 36 tap cells
+      window 120: 7 logic, 2760 fill, 17 tap cells
+      window 126: 0 logic, 2806 fill, 0 tap cells
+      window 127: 0 logic, 2410 fill, 32 tap cells
+    logic cells in windows never checked: 42
+
+The same 22 draws as ``closure.rst`` (the default and seeds 2 to 14 and 31 to 38, on a
+layout whose hand-off files are byte for byte the same) give 100 windows here against its 99;
+window 68 is the difference, placed there by another method. Seeds 41 to 56 added seven
+windows, so further seeds are not expected to reach many more: the draws favour windows with
+more layout, and the sign-off command offers no way to name a window. Of the 21 windows never
+drawn, nine lie under the memories with no standard cell, and twelve hold fill and taps and
+42 other cells in all (cells counted by their origin in ``final.def``). The partition's drc
+has therefore checked 107 of its 128 windows at least once, not all. The top's 1,728 windows
+had no further draws in this build (514 checked over two draws, ``closure.rst``).
+
+The whole make signoff
+----------------------
+
+In ``/work/release2``, a fresh clone of commit 67484ab with ``build/`` linked to an empty
+cache folder, ``make signoff SIGNOFF_FLAGS=--release`` ran once, whole, from 18:11 to 21:36 on
+2026-12-22 (12,326 s, 8 sign-off threads, the default; the only other heavy work beside it was
+the drc draws above and one ``.ci/run``). The end of its log::
+
+    == summary
+    build-port     passed       55 s
+    build-top      passed      300 s
+    build-eco      passed      249 s
+    signoff-port   passed      426 s
+    signoff-top    passed     5287 s
+    signoff-port-eco passed      426 s
+    signoff-top-eco passed     5554 s
+    scan-port      passed        2 s
+    scan-top       passed        6 s
+    targets        passed       10 s
+    targets-eco    passed       10 s
+    xcheck         passed        1 s
+    eco-test       passed        0 s
+    0 of 13 steps failed
+
+Verdict lines of its four release runs::
+
+    run 89  SIGNOFF PASS dmig_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    run 90  SIGNOFF PASS dmig_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    run 91  SIGNOFF PASS dmig_port_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    run 92  SIGNOFF PASS dmig_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal runs 86 to 88 and the README's table: the partition +31.8 ps setup at SS
+and +13.8 ps hold at FF, drop 0.366% on VDD and 0.375% on VSS, die 11,690 um2, power
+36.77 mW; the top +12.4 ps and +12.0 ps, drop 0.661% and 0.677% at u_port1 and u_port3,
+205.68 mW with its partitions, 487,210 um of wire; each run's record check passed every
+recorded figure. The clock check gives the partition's insertion as 137.6 ps with 21.4 ps of
+skew and the top's as 383.9 ps with 23.5 ps. ``make check-targets`` (before the change) and
+``make check-targets-eco`` (after it) each passed 14 of 14, with the clock and drop lines of
+run 88's check above; they differ only in the partition's cells (19,181 against 19,218
+standard cells in the SLVT count, 19,530 against 19,567 routed nets) and its utilization,
+51.65% before the change and 51.70% after it.
+
+``make handoff`` in ``/work/release2`` after the whole run passed, and its manifests, like
+those of ``/work/release``, equal ``runs/handoff_before.txt`` and ``runs/handoff_after.txt``
+but for the commit line and the GDS checksums (the GDS sizes are equal).
+
+The README's figures were compared with these. One was wrong: the partition after the change
+has 19,218 placed cells (runs 86 and 91, the 19,181 of the partition and the ECO's 37), where
+the README and the paragraph on runs 84 and 85 above gave 19,216, and the whole block 122,354
+where they gave 122,346. The README now gives 19,218 and 122,354; the others agree.
