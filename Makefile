@@ -3,6 +3,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include eco/eco.mk
 include flow/handoff.mk
+include w4/w4.mk
 include ci.mk
 -include model/model.mk
 -include checks/checks.mk

@@ -5,7 +5,7 @@ ECO_RTL = $(ECO)/rtl
 ECO_PORT = $(ECO)/dmig_port
 ECO_TOP = $(ECO)/dmig_top
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_PORT_RTL = $(patsubst rtl/%,$(ECO_RTL)/%,$(PORT_RTL))
+ECO_PORT_RTL = $(patsubst $(RTL_ROOT)/%,$(ECO_RTL)/%,$(PORT_RTL))
 ECO_PORT_VIEWS = $(ECO_PORT)/final.lef $(ECO_PORT)/final_slow.lib $(ECO_PORT)/final_fast.lib $(ECO_PORT)/final_typical.lib
 
 # patched copy of the RTL

@@ -2,6 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 REMAP_WAYS ?=
+RTL_ROOT ?= rtl
+# a derivative's settings, sourced after each level's own (flow/$(FLOW_VARIANT)/LEVEL.tcl)
+FLOW_VARIANT ?=
+VARIANT_SETTINGS = $(if $(FLOW_VARIANT),$(sort $(wildcard flow/$(FLOW_VARIANT)/*.tcl)))
 
 # kit
 KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM
@@ -43,9 +47,9 @@ TYPICAL_LIB_FILES = $(foreach vt,LVT RVT SLVT,\
 # levels
 PORT = $(BUILD)/dmig_port
 TOP = $(BUILD)/dmig_top
-COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
-PORT_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/port/*.sv))
-TOP_RTL = $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
+COMMON_RTL = $(sort $(wildcard $(RTL_ROOT)/common/*.sv))
+PORT_RTL = $(COMMON_RTL) $(sort $(wildcard $(RTL_ROOT)/port/*.sv))
+TOP_RTL = $(PORT_RTL) $(sort $(wildcard $(RTL_ROOT)/top/*.sv))
 
 PORT_MACROS = fakeram_256x64 fakeram7_256x34
 TOP_MACROS = fakeram_256x128 fakeram7_2048x39
@@ -54,7 +58,7 @@ PORT_VIEWS = $(PORT)/final.lef $(PORT)/final_slow.lib $(PORT)/final_fast.lib $(P
 FLOW_COMMON = flow/platform.tcl
 FLOW_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(PNR_THREADS) \
   TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" LIB_FILES="$(LIB_FILES)" DONT_USE="$(LAYOUT_DONT_USE)" \
-  BLOCK_SCAN_REPORT=$(PORT)/scan_chains.rpt SIGNOFF_MODE=func
+  BLOCK_SCAN_REPORT=$(PORT)/scan_chains.rpt SIGNOFF_MODE=func $(if $(FLOW_VARIANT),FLOW_VARIANT=$(FLOW_VARIANT))
 
 # content stamps
 # a stage reruns when the contents of its inputs or its settings change, whatever the file dates say
@@ -97,21 +101,21 @@ $(TOP)/synth.v: $(TOP)/synth.inputs
 # arguments: level, build folder, constraints, macro views (LEF, then Liberty), further inputs of the floorplan and of the chains,
 # the macros' fast Liberty, and the GDS of hardened blocks
 define layout_stages
-$(2)/floorplan.inputs: $(2)/synth.v $(3) $(FLOW_COMMON) flow/floorplan.tcl $(foreach f,settings macros pins grid,flow/$(1)/$(f).tcl) $(wildcard flow/$(1)/rows.tcl) $(6) FORCE
+$(2)/floorplan.inputs: $(2)/synth.v $(3) $(FLOW_COMMON) flow/floorplan.tcl $(foreach f,settings macros pins grid,flow/$(1)/$(f).tcl) $(VARIANT_SETTINGS) $(wildcard flow/$(1)/rows.tcl) $(6) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(LIB_FILES) $(LAYOUT_DONT_USE) $(4) $(5) $(PNR_THREADS))
-$(2)/scan.inputs: $(2)/floorplan.odb $(3) flow/scan_swap.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl FORCE
+$(2)/scan.inputs: $(2)/floorplan.odb $(3) flow/scan_swap.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(VARIANT_SETTINGS) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
-$(2)/gplace.inputs: $(2)/scan.odb $(3) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/settings.tcl flow/$(1)/spares.tcl flow/$(1)/regions.tcl) $(7) FORCE
+$(2)/gplace.inputs: $(2)/scan.odb $(3) flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/settings.tcl $(VARIANT_SETTINGS) flow/$(1)/spares.tcl flow/$(1)/regions.tcl) $(7) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
-$(2)/place.inputs: $(2)/gplace.odb $(3) flow/detail_place.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl FORCE
+$(2)/place.inputs: $(2)/gplace.odb $(3) flow/detail_place.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(VARIANT_SETTINGS) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS))
-$(2)/cts.inputs: $(2)/place.odb $(3) flow/clock_tree.tcl flow/boundary_hold.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
+$(2)/cts.inputs: $(2)/place.odb $(3) flow/clock_tree.tcl flow/boundary_hold.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(VARIANT_SETTINGS) $(6) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8) $(PNR_CLOCK_TREE_ARGS_$(1)))
-$(2)/route.inputs: $(2)/cts.odb $(3) flow/route.tcl flow/boundary_hold.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
+$(2)/route.inputs: $(2)/cts.odb $(3) flow/route.tcl flow/boundary_hold.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(VARIANT_SETTINGS) $(6) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8))
-$(2)/shift_hold.inputs: $(2)/route.odb $(3) flow/shift_hold.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
+$(2)/shift_hold.inputs: $(2)/route.odb $(3) flow/shift_hold.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(VARIANT_SETTINGS) $(6) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8))
-$(2)/final.inputs: $(2)/$(FINAL_FROM_$(1)).odb $(3) flow/final.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(6) FORCE
+$(2)/final.inputs: $(2)/$(FINAL_FROM_$(1)).odb $(3) flow/final.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl $(VARIANT_SETTINGS) $(6) FORCE
 	$$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(FAST_LIB_FILES) $(8) $(FINAL_FROM_$(1)))
 $(2)/gds.inputs: $(2)/final.def flow/gds.py $(9) FORCE
 	$$(call content_stamp,$(TECH_LEF) $(CELL_LEFS) $(4) $(GDS_FILES))

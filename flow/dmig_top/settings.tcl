@@ -71,3 +71,8 @@ set route_adjustments {}
 
 # fill
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# a derivative's own settings
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_DIR)/$::env(FLOW_VARIANT)/dmig_top.tcl
+}
