@@ -61,6 +61,14 @@ report_worst_slack -min -digits 2 >> $results/route_detail_slack.rpt
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# the test pins' trees carry no slew under case analysis, so they are repaired with the pins
+# freed (an inverter of the scan enable into eight read 0.342 ns at sign-off, against 0.32)
+if {[info exists route_slew_margin]} {
+  unset_case_analysis [get_ports $test_constants]
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  set_case_analysis 0 [get_ports $test_constants]
+}
 detailed_placement
 global_route -end_incremental
 set violations [route_in_detail $results/route_drc.rpt]

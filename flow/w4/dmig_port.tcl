@@ -4,3 +4,6 @@
 set die_width 160.704
 set die_height 82.08
 set clock_pin_x 80.352
+
+# routing
+set route_slew_margin 10
