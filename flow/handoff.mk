@@ -1,6 +1,7 @@
 # hand-off views of both levels, before and after the late change
 HANDOFF = $(BUILD)/handoff
 HANDOFF_SETS = before after
+HANDOFF_BUDGETS = signoff/dmig_port.toml
 
 define handoff_set
 $(HANDOFF)/$(1)/stamp: $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.spef $(2)/final.lef $(2)/final_slow.lib $(2)/final_fast.lib $(2)/final_typical.lib \
@@ -23,7 +24,7 @@ $(HANDOFF)/$(1)/stamp: $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.spe
 	    $(PNR) -log $(HANDOFF)/$(1)/$$$$level/sdc_$$$$mode.log flow/handoff.tcl > /dev/null || { tail -20 $(HANDOFF)/$(1)/$$$$level/sdc_$$$$mode.log; exit 1; }; \
 	  done; \
 	done
-	@sed -n '/^# partition budgets/,/^\[\[macro\]\]/p' signoff/dmig_port.toml | sed '$$$$d' > $(HANDOFF)/$(1)/dmig_port/budgets.toml
+	@sed -n '/^# partition budgets/,/^\[\[macro\]\]/p' $(HANDOFF_BUDGETS) | sed '$$$$d' > $(HANDOFF)/$(1)/dmig_port/budgets.toml
 	@$(PYTHON_EXE) flow/manifest.py $(HANDOFF)/$(1) dmig_port=$(2) dmig_top=$(TOP) \
 	  dmig_top/final.gds=$(3) dmig_top/flat_=$(firstword $(dir $(4))) > $(HANDOFF)/$(1)/manifest.txt
 	@touch $$@
@@ -31,6 +32,13 @@ endef
 
 $(eval $(call handoff_set,before,$(PORT),$(TOP)/final.gds,$(TOP)/flat_slack.rpt $(FLAT_CORNER_REPORTS)))
 $(eval $(call handoff_set,after,$(ECO_PORT),$(ECO_TOP)/final.gds,$(ECO_TOP)/flat_slack.rpt $(ECO_FLAT_CORNER_REPORTS)))
+
+# a derivative has the late change in its RTL, so it hands off one set
+ifneq ($(FLOW_VARIANT),)
+HANDOFF_SETS = $(FLOW_VARIANT)
+HANDOFF_BUDGETS = signoff/dmig_port_$(FLOW_VARIANT).toml
+$(eval $(call handoff_set,$(FLOW_VARIANT),$(PORT),$(TOP)/final.gds,$(TOP)/flat_slack.rpt $(FLAT_CORNER_REPORTS)))
+endif
 
 .PHONY: handoff
 handoff: $(foreach set,$(HANDOFF_SETS),$(HANDOFF)/$(set)/stamp)
