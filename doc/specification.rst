@@ -390,7 +390,8 @@ fakeram_256x128   page buffer             2      16.72 x 84.0     1,404.5    9
 fakeram7_2048x39  second-level way        2      20.33 x 166.6    3,387.0    9
 ================  ======================  =====  ===============  =========  =====
 
-The counts are for ``REMAP_WAYS`` = 3, which gives 20 macros. Every macro has
+The counts are for ``REMAP_WAYS`` = 3, which gives 20 macros. The four-way
+derivative (release 1.1) has 16 remap-cache ways and 24 macros. Every macro has
 its pins on the west edge on M4, and its supply pins on M4.
 
 The kit gives a typical view only, with a clock-to-output of about 220 ps and
@@ -435,6 +436,23 @@ the placed runs (27,582 cells at the synthesis that was routed), and hold
 buffers on the macro inputs and on the padded partition inputs add about
 2,500 cells per partition after placement, so the routed total is above the
 planned 99,000.
+
+Four-way derivative
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is a derivative with the planned ``REMAP_WAYS`` = 4, which makes
+24 macros. Its RTL is a copy of the frozen RTL with both patches of the late
+change applied and a third patch, ``w4/remap_ways.patch``, which changes only
+the default of ``REMAP_WAYS`` in ``dmig_port`` from 3 to 4. The parameter is
+therefore never overridden. Synthesis, the equivalence reference and the
+testbench all read the default of the patched copy, and the files under
+``rtl/`` stay as frozen. ``make w4-rtl`` writes the copy to ``build/w4/rtl``,
+and the derivative's design files (``designs/dmig_port_w4.json`` and
+``designs/dmig_top_w4.json``) list it.
+
+The derivative synthesizes to 16,091 partition cells and 27,574 top cells.
+Routed, it holds 19,987 cells per partition and 44,363 in the top, taps and
+fill aside, 124,311 in all (``runs/w4.rst``).
 
 
 Floorplan
