@@ -264,6 +264,16 @@ $(eval $(call cell_origins,dmig_top,$(TOP)))
 .PHONY: cell-origins
 cell-origins: $(PORT)/cell_origins.rpt $(TOP)/cell_origins.rpt
 
+# the routed top's repair buffers by the nets that they drive
+$(TOP)/repair_buffers.rpt: $(TOP)/final.odb flow/repair_buffers.tcl
+	@RESULTS_DIR=$(TOP) REPORT=$@.new $(PNR) -log $(TOP)/repair_buffers.log flow/repair_buffers.tcl > /dev/null \
+	|| { tail -5 $(TOP)/repair_buffers.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: repair-buffers
+repair-buffers: $(TOP)/repair_buffers.rpt
+
 # pictures of a level's layout, drawn by KLayout from its DEF
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS)
 
