@@ -15,7 +15,7 @@ CI_TOP_EARLY ?= $(TOP)/synth.v
 # the four-state check runs when present, and is required once set to "required"
 CI_XCHECK ?= required
 
-CI_STEPS = tools function-port function-top flow-port flow-top early-port early-top equiv-port \
+CI_STEPS = tools function-port function-top function-port-w4 function-top-w4 flow-port flow-top early-port early-top equiv-port \
   floorplan-port floorplan-top floorplan-cases xcheck eco bench-extra
 CI_SETTINGS = SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 
@@ -67,6 +67,13 @@ ci-function-port:
 	$(call ci_signoff,dmig_port,--only $(CI_FUNCTION),$(BUILD)/signoff/ci_port_function)
 ci-function-top:
 	$(call ci_signoff,dmig_top,--only $(CI_FUNCTION),$(BUILD)/signoff/ci_top_function)
+
+# the same at four ways, on the derivative's patched copy of the RTL
+.PHONY: ci-function-port-w4 ci-function-top-w4
+ci-function-port-w4: $(W4)/rtl.stamp
+	$(call ci_signoff,dmig_port_w4,--only $(CI_FUNCTION),$(BUILD)/signoff/ci_port_w4_function)
+ci-function-top-w4: $(W4)/rtl.stamp
+	$(call ci_signoff,dmig_top_w4,--only $(CI_FUNCTION),$(BUILD)/signoff/ci_top_w4_function)
 
 # flow
 # the partition through global placement, then the top, whose floorplan check needs its layout
