@@ -84,7 +84,7 @@
       "+test=dr3_txid_share",
       "+test=dr5_dependent_moves",
       "+test=dr12_unmapped",
-      "+test=r2_stale_fill",
+      "+test=r2_stale_fill +fill_into_commit",
       "+test=r2_same_page_miss +ram_single_tag=5a3c +ram_double_tag=3c5a +l2_parity_tag=278b",
       "+test=r2_reset_cases"
     ],

@@ -258,11 +258,12 @@ purpose.
 
 Each port caches entries in a remap cache of ``REMAP_WAYS`` ways by 256 sets,
 indexed by ``hpn[7:0]`` with tag ``hpn[23:8]``. ``REMAP_WAYS`` is a parameter
-of ``dmig_port`` (3 to 5), the block is built with 3, and the testbench takes
-the value from the design. A page occupies at most one way of its port. The
-way of a fill is chosen when its miss is looked up: the way that holds the
-tag, else an invalid way, else the way chosen by a round-robin victim
-pointer. Each way word is 64 bits:
+of ``dmig_port`` (3 to 5). Release 1.0 is built with 3 and release 1.1 with
+4. A page occupies at
+most one way of its port. The way of a fill is chosen when its miss is looked
+up: the way that holds the tag, else an invalid way, else the way chosen by a
+round-robin victim pointer. The pointer moves only when a miss takes the way
+it points to. Each way word is 64 bits:
 
 =======  ===================================================================
 bits     content
@@ -277,6 +278,13 @@ with set ``key[10:0] ^ key[21:11]`` and tag ``key[25:11]``. Its 39-bit entry
 is ``{parity, valid, tag[14:0], dpn[21:0]}`` with even parity over all 39
 bits. The cache formats are given because the testbench places errors in the
 memory models. They are otherwise not visible.
+
+The testbench cannot read ``REMAP_WAYS``, so it finds the value at the pins at
+the start of every run but the workload, which uses one page per set. After
+the reset sweep, groups of 3 to 6 new pages are requested in empty sets of
+every port, one page of each group at a time, and then each group again. A
+group hits throughout only if it has no more pages than ``REMAP_WAYS``, so the
+largest such group gives the value, which must be the same at all four ports.
 
 
 Requests

@@ -7,9 +7,11 @@ package dmig_ref_model;
 
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
-  // the lowest legal REMAP_WAYS, so that a request counted as a certain hit
-  // is one for every legal size of the design
-  localparam int SAFE_WAYS = 3;
+  // REMAP_WAYS lies between these, and a run starts from the lowest until the
+  // testbench has found the design's own value at the pins
+  localparam int LEAST_WAYS = 3;
+  localparam int MOST_WAYS = 5;
+  int remap_ways = LEAST_WAYS;
 
   localparam int HIT_LATENCY_LIMIT = 7;
 
@@ -280,7 +282,7 @@ package dmig_ref_model;
         set_pages[set_key].push_back(request.key);
       end
       request.timed = mapped(request.key) && first_sent.exists(request.key) && first_sent[request.key] < cycle
-                      && set_population[set_key] <= SAFE_WAYS && !set_moved.exists(set_key)
+                      && set_population[set_key] <= remap_ways && !set_moved.exists(set_key)
                       && !set_crowded.exists(set_key);
 
       opcode = header[55:52];

@@ -261,6 +261,14 @@ module dmig_tb;
   bit tbl_wr_holding = 0;
   bit [161:0] tbl_wr_held;
 
+  // table reads by number, and the edges at which port 0 was not ready, for
+  // the directed tests that aim at one cycle
+  longint table_read_cycle [int];
+  bit [29:0] table_read_line [int];
+  longint table_answer_cycle [int];
+  bit ready_low_logging = 0;
+  longint ready_low_edges [$];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       for (int port = 0; port < 4; port++) begin
@@ -287,6 +295,8 @@ module dmig_tb;
           if (first_ready_low[port] < 0 && cycle >= watch_ready_from[port])
             first_ready_low[port] = cycle;
         end
+      if (ready_low_logging && !hreq_ready[0])
+        ready_low_edges.push_back(cycle);
 
       for (int port = 0; port < 4; port++) begin
         if (freq_holding[port] && (!freq_valid[port] || freq_hdr[port] != freq_held[port]))
@@ -331,14 +341,19 @@ module dmig_tb;
         model::copy_read(cp_rd_addr);
       if (cp_wr_valid && cp_wr_ready)
         model::copy_write(cp_wr_addr, cp_wr_data);
-      if (tbl_rd_valid && tbl_rd_ready)
+      if (tbl_rd_valid && tbl_rd_ready) begin
+        table_read_cycle[table_reads] = cycle;
+        table_read_line[table_reads] = tbl_rd_addr;
         model::table_read(tbl_rd_addr);
+      end
       if (tbl_wr_valid && tbl_wr_ready)
         model::table_write(tbl_wr_addr, tbl_wr_data, tbl_wr_strb);
       if (cp_rdata_valid)
         model::copy_read_data(cp_rdata);
-      if (tbl_rdata_valid)
+      if (tbl_rdata_valid) begin
+        table_answer_cycle[table_answers] = cycle;
         table_answers++;
+      end
       if (cp_wack_valid)
         model::copy_write_ack();
       if (tbl_wack_valid)
@@ -476,7 +491,6 @@ module dmig_tb;
   bit [21:0] next_free = 22'h020000;
   localparam int PRIVATE_PAGES = 48;
   localparam int SHARED_PAGES = 8;
-  localparam int CROWDED_PAGES = 4;
   localparam int VARIED_PAGES = 8;
   bit [21:0] next_extra = 22'h0c0000;
   bit varied_traffic = 0;
@@ -708,10 +722,16 @@ module dmig_tb;
       return 22'h018000 + 22'(index);
     endfunction
 
-    // Pages that share set 7 of every port and one second-level set, more
-    // of them than either cache has ways.
+    // Pages that share set 7 of every port and one second-level set, one
+    // more of them than the remap cache has ways. Pages from the fifth on
+    // also invert hpn bits 21 and 10, which leaves the second-level set as
+    // it is.
     static function bit [23:0] crowded_hpn(int index);
-      return {2'(index), 22'h000007};
+      return {2'(index), 22'h000007} ^ (index >= 4 ? 24'h200400 : 24'h0);
+    endfunction
+
+    static function int crowded_pages();
+      return remap_ways + 1;
     endfunction
 
     static function bit [21:0] crowded_dpn(int port, int index);
@@ -786,7 +806,7 @@ module dmig_tb;
           if (shared_mask(index)[port])
             model::map_initial({2'(port), shared_hpn(index)}, shared_dpn(index));
       for (int port = 0; port < 4; port++)
-        for (int index = 0; index < CROWDED_PAGES; index++)
+        for (int index = 0; index <= MOST_WAYS; index++)
           model::map_initial({2'(port), crowded_hpn(index)}, crowded_dpn(port, index));
       for (int port = 0; port < 4; port++)
         for (int index = 0; index < VARIED_PAGES; index++)
@@ -804,7 +824,7 @@ module dmig_tb;
           for (int index = 0; index < SHARED_PAGES; index++)
             if (shared_mask(index)[port])
               random_pages[port].push_back(shared_hpn(index));
-          for (int index = 0; index < CROWDED_PAGES; index++)
+          for (int index = 0; index < crowded_pages(); index++)
             random_pages[port].push_back(crowded_hpn(index));
           if (varied_traffic)
             for (int index = 0; index < VARIED_PAGES; index++)
@@ -851,7 +871,9 @@ module dmig_tb;
 
     // resets
 
-    static task start_bench();
+    // The workload holds one page per set, so it skips the search for the
+    // number of ways, which keeps its cycle count.
+    static task start_bench(input bit search_ways = 1);
       clear_memory();
       plan_pages();
       rst_n = 1'b0;
@@ -863,6 +885,73 @@ module dmig_tb;
       rst_n = 1'b1;
       core_reset_rise = cycle;
       firmware_start();
+      if (search_ways)
+        find_ways();
+    endtask
+
+    static task read_misses(output bit [31:0] misses [4]);
+      for (int port = 0; port < 4; port++)
+        reg_read(PORT0_MISS + 12'(4 * port), misses[port]);
+    endtask
+
+    // REMAP_WAYS at the pins. Groups of three to six new pages fill empty
+    // sets of every port, one page of each group at a time, and each group is
+    // then requested again. A group hits throughout only while it has no more
+    // pages than the port has ways.
+    // The search restores the random state, so that the rest of the run draws
+    // the same numbers at every size of the design.
+    static task find_ways();
+      bit [31:0] first [4];
+      bit [31:0] previous [4];
+      bit [31:0] current [4];
+      int ways [4];
+      int total;
+      longint unsigned saved_state;
+      saved_state = random_state;
+      total = 0;
+      for (int pages = LEAST_WAYS; pages <= MOST_WAYS + 1; pages++) begin
+        for (int port = 0; port < 4; port++)
+          for (int index = 0; index < pages; index++)
+            map_extra(port, {16'(16'h7e40 + index), 8'(8'h90 + pages)});
+        total += pages;
+      end
+      read_misses(first);
+      for (int index = 0; index <= MOST_WAYS; index++) begin
+        for (int pages = LEAST_WAYS; pages <= MOST_WAYS + 1; pages++)
+          if (index < pages)
+            for (int port = 0; port < 4; port++)
+              host_send(port, {16'(16'h7e40 + index), 8'(8'h90 + pages)}, 12'h0, 4'd2, 8'h00);
+        wait_idle();
+      end
+      read_misses(previous);
+      for (int port = 0; port < 4; port++) begin
+        ways[port] = LEAST_WAYS - 1;
+        if (previous[port] - first[port] != total)
+          report_error($sformatf("PORT%0d_MISS rose by %0d for %0d new pages", port, previous[port] - first[port], total));
+      end
+
+      for (int pages = LEAST_WAYS; pages <= MOST_WAYS + 1; pages++) begin
+        for (int port = 0; port < 4; port++)
+          for (int index = 0; index < pages; index++)
+            host_send(port, {16'(16'h7e40 + index), 8'(8'h90 + pages)}, 12'h4, 4'd2, 8'h00);
+        wait_idle();
+        read_misses(current);
+        for (int port = 0; port < 4; port++) begin
+          if (current[port] == previous[port] && ways[port] == pages - 1)
+            ways[port] = pages;
+          else if (current[port] == previous[port])
+            report_error($sformatf("port %0d kept a group of %0d pages of one set after losing a smaller group", port, pages));
+          previous[port] = current[port];
+        end
+      end
+
+      for (int port = 0; port < 4; port++)
+        if (ways[port] < LEAST_WAYS || ways[port] > MOST_WAYS || ways[port] != ways[0])
+          report_error($sformatf("port %0d keeps %0d pages of one set, port 0 keeps %0d", port, ways[port], ways[0]));
+      if (ways[0] >= LEAST_WAYS && ways[0] <= MOST_WAYS)
+        remap_ways = ways[0];
+      $display("NOTE remap cache of %0d ways", remap_ways);
+      random_state = saved_state;
     endtask
 
     static task core_reset(input int hold = 24);
@@ -1123,7 +1212,7 @@ module dmig_tb;
       end else if (shared && chance(150)) begin
         int port;
         port = random_below(4);
-        push_one(port, crowded_hpn(random_below(CROWDED_PAGES)), free_page(), number);
+        push_one(port, crowded_hpn(random_below(crowded_pages())), free_page(), number);
       end else if (shared && varied_traffic && chance(250)) begin
         int port;
         port = random_below(4);
@@ -1164,7 +1253,7 @@ module dmig_tb;
       ack_latency = 0.0;
       table_time = 0.0;
       span = 0.0;
-      start_bench();
+      start_bench(0);
       latency_probe();
 
       steady_window(2200, rate);
@@ -1541,12 +1630,13 @@ module dmig_tb;
       return {tag, set};
     endfunction
 
-    // Sets of one, two and three pages at every port, filled so that every
-    // way holds a page that the remap cache must keep, then hit again and
-    // again with every miss and ECC event counted. The page with the
-    // single-error tag is filled after k other pages of set 0xe0 + k.
+    // Sets of one page up to as many pages as there are ways at every port,
+    // filled so that every way holds a page that the remap cache must keep,
+    // then hit again and again with every miss and ECC event counted. The
+    // page with the single-error tag is filled after k other pages of set
+    // 0xe0 + k.
     static task exact_miss_window();
-      bit [15:0] filler[3] = '{16'h6b01, 16'h6b02, 16'h6b03};
+      bit [15:0] filler[MOST_WAYS] = '{16'h6b01, 16'h6b02, 16'h6b03, 16'h6b04, 16'h6b05};
       bit [23:0] error_pages[$];
       bit [23:0] burst_pages[$];
       bit [31:0] misses_before [4];
@@ -1556,7 +1646,7 @@ module dmig_tb;
       int error_lookups;
 
       for (int port = 0; port < 4; port++) begin
-        for (int set = 0; set < 3; set++) begin
+        for (int set = 0; set < remap_ways; set++) begin
           for (int index = 0; index < set; index++)
             map_extra(port, window_hpn(filler[index], 8'(8'he0 + set)));
           map_extra(port, window_hpn(single_tag, 8'(8'he0 + set)));
@@ -1564,26 +1654,26 @@ module dmig_tb;
         for (int set = 0; set < 32; set++)
           for (int index = 0; index < 3; index++)
             map_extra(port, window_hpn(filler[index], 8'(8'hc0 + set)));
-        for (int index = 0; index < 3; index++) begin
+        for (int index = 0; index < remap_ways; index++) begin
           map_extra(port, window_hpn(filler[index], 8'hb0));
           map_extra(port, window_hpn(16'(16'h6c01 + index), 8'hb0));
         end
-        for (int set = 1; set < 7; set++)
-          map_extra(port, window_hpn(filler[0], 8'(8'hb0 + set)));
+        for (int set = 1; set <= (remap_ways - 1) * remap_ways; set++)
+          map_extra(port, window_hpn(16'h6d01, 8'(8'hb0 + set)));
       end
       read_counters();
       misses_before = misses_seen;
       pages = 0;
 
       // the error sets, one way at a time
-      for (int step = 0; step < 3; step++) begin
-        for (int set = step; set < 3; set++)
+      for (int step = 0; step < remap_ways; step++) begin
+        for (int set = step; set < remap_ways; set++)
           for (int port = 0; port < 4; port++)
             host_send(port, window_hpn(set == step ? single_tag : filler[step], 8'(8'he0 + set)), 12'h0, 0, 0);
-        pages += 3 - step;
+        pages += remap_ways - step;
         wait_idle();
       end
-      for (int set = 0; set < 3; set++) begin
+      for (int set = 0; set < remap_ways; set++) begin
         for (int index = 0; index < set; index++)
           error_pages.push_back(window_hpn(filler[index], 8'(8'he0 + set)));
         error_pages.push_back(window_hpn(single_tag, 8'(8'he0 + set)));
@@ -1614,26 +1704,27 @@ module dmig_tb;
             burst_pages.push_back(window_hpn(filler[index], 8'(8'hc0 + 16 * burst + set)));
       end
 
-      // A full set then takes three more pages, one at a time, with two
-      // misses to empty sets between them. The round-robin victim moves only
-      // when a fill takes it, so the three new pages replace one way each.
-      // The block is built with three ways.
-      for (int index = 0; index < 3; index++) begin
+      // A full set then takes as many new pages as it has ways, one at a
+      // time, with one miss fewer than the ways to empty sets between them.
+      // The round-robin victim moves only when a fill takes it, so the new
+      // pages replace one way each. A victim that also moved on those misses
+      // would come back to the same way.
+      for (int index = 0; index < remap_ways; index++) begin
         for (int port = 0; port < 4; port++)
           host_send(port, window_hpn(filler[index], 8'hb0), 12'h0, 0, 0);
         pages++;
         wait_idle();
       end
-      for (int index = 0; index < 3; index++) begin
+      for (int index = 0; index < remap_ways; index++) begin
         for (int port = 0; port < 4; port++)
           host_send(port, window_hpn(16'(16'h6c01 + index), 8'hb0), 12'h0, 0, 0);
         wait_idle();
-        for (int other = 0; other < 2; other++) begin
+        for (int other = 0; other < remap_ways - 1; other++) begin
           for (int port = 0; port < 4; port++)
-            host_send(port, window_hpn(filler[0], 8'(8'hb1 + 2 * index + other)), 12'h0, 0, 0);
+            host_send(port, window_hpn(16'h6d01, 8'(8'hb1 + (remap_ways - 1) * index + other)), 12'h0, 0, 0);
           wait_idle();
         end
-        pages += 3;
+        pages += remap_ways;
         burst_pages.push_back(window_hpn(16'(16'h6c01 + index), 8'hb0));
       end
 
@@ -1682,11 +1773,13 @@ module dmig_tb;
       end
     endtask
 
-    // A page alone in its set whose way word has a double-bit error at every
-    // second read, at every port. At one port its second-level entry also
-    // has a parity error at every read.
+    // Pages whose way words have a double-bit error at every second read, at
+    // every port, one alone in its set and one in the last way of a full set.
+    // At one port their second-level entries also have a parity error at
+    // every read.
     static task double_and_parity_errors();
       bit [23:0] page [4];
+      bit [23:0] last_page [4];
       int parity_port;
       int reads_before;
       bit [31:0] misses_before [4];
@@ -1699,9 +1792,20 @@ module dmig_tb;
         report_error("bench: l2_parity_tag does not name the double-error page");
       for (int port = 0; port < 4; port++) begin
         page[port] = window_hpn(double_tag, 8'(8'hf0 + port));
+        last_page[port] = window_hpn(double_tag, 8'(8'hf4 + port));
         map_extra(port, page[port]);
+        map_extra(port, last_page[port]);
         host_send(port, page[port], 12'h0, 0, 0);
       end
+      for (int index = 0; index < remap_ways - 1; index++) begin
+        for (int port = 0; port < 4; port++) begin
+          map_extra(port, window_hpn(16'(16'h6e01 + index), 8'(8'hf4 + port)));
+          host_send(port, window_hpn(16'(16'h6e01 + index), 8'(8'hf4 + port)), 12'h0, 0, 0);
+        end
+        wait_idle();
+      end
+      for (int port = 0; port < 4; port++)
+        host_send(port, last_page[port], 12'h0, 0, 0);
       wait_idle();
 
       read_counters();
@@ -1711,8 +1815,10 @@ module dmig_tb;
       parity_before = parity_seen;
       reads_before = table_reads;
       for (int round = 0; round < 8; round++) begin
-        for (int port = 0; port < 4; port++)
+        for (int port = 0; port < 4; port++) begin
           host_send(port, page[port], 12'(4 * round), 4'(round % 2), 8'(round + 1));
+          host_send(port, last_page[port], 12'(4 * round), 4'(round % 2), 8'(round + 1));
+        end
         wait_idle();
       end
       read_counters();
@@ -1722,8 +1828,8 @@ module dmig_tb;
         uncorrectable = uncorrectable_seen[port] - uncorrectable_before[port];
         $display("NOTE port %0d: %0d uncorrectable lookups, %0d misses", port, uncorrectable,
                  misses_seen[port] - misses_before[port]);
-        if (uncorrectable < 4)
-          report_error($sformatf("PORT%0d_ECC.UNCORRECTABLE rose by %0d over 8 requests, each reading a double-bit error at every second read",
+        if (uncorrectable < 8)
+          report_error($sformatf("PORT%0d_ECC.UNCORRECTABLE rose by %0d over 16 requests, each reading a double-bit error at every second read",
                                  port, uncorrectable));
         if (misses_seen[port] - misses_before[port] != 32'(uncorrectable))
           report_error($sformatf("PORT%0d_MISS rose by %0d for %0d uncorrectable lookups", port,
@@ -1821,6 +1927,7 @@ module dmig_tb;
       random_traffic(4, 0, 4, 500);
       wait_cycles(1500);
       l2_answer_reuse();
+      unmapped_behind_misses();
       finish_bench();
     endtask
 
@@ -1932,6 +2039,9 @@ module dmig_tb;
       end
       fill_meets_fence();
       fills_in_one_set();
+      // the RTL before the late change fails this one, so only configurations of the changed RTL ask for it
+      if ($test$plusargs("fill_into_commit"))
+        fill_into_commit();
       finish_bench();
     endtask
 
@@ -2148,12 +2258,18 @@ module dmig_tb;
     // dropped while the fence holds. The page's set is full, so the miss
     // takes the victim way and the fence probe the next one. A fill that
     // lands would leave the old dpn in the lower way.
+    // The probe bubble on hreq0_ready comes two edges after the fence
+    // arrives, so a round counts when the request is taken three to six edges
+    // before the bubble, its table read leaves before the commit and its
+    // answer comes back after the bubble.
     static task fill_meets_fence();
       int victim;
       int spill;
       int dip;
       int lag;
       longint setup;
+      longint accepted;
+      longint bubble;
       bit [31:0] misses;
       bit [31:0] misses_after;
       settle();
@@ -2165,7 +2281,7 @@ module dmig_tb;
       lag = 0;
       // Misses to one set that wait together are all placed in the same
       // free way, so each set is filled one page at a time.
-      for (int index = 0; index < 3; index++) begin
+      for (int index = 0; index < remap_ways; index++) begin
         map_extra(0, {16'(16'h7b10 + spill), 8'h30});
         send_and_wait(0, {16'(16'h7b10 + spill), 8'h30});
         spill++;
@@ -2175,12 +2291,14 @@ module dmig_tb;
         bit [7:0] set;
         bit [23:0] page;
         int number;
+        int reads;
+        int found;
         set = 8'(8'h31 + round);
-        for (int index = 0; index < 3; index++) begin
+        for (int index = 0; index < remap_ways; index++) begin
           map_extra(0, {16'(16'h7b20 + index), set});
           send_and_wait(0, {16'(16'h7b20 + index), set});
         end
-        while (victim == 2) begin
+        while (victim == remap_ways - 1) begin
           map_extra(0, {16'(16'h7b10 + spill), 8'h30});
           send_and_wait(0, {16'(16'h7b10 + spill), 8'h30});
           spill++;
@@ -2200,20 +2318,39 @@ module dmig_tb;
         // to six edges before it.
         timed_offset = dip < 0 ? 12 : dip - lag - 3 - (round - 1);
         last_accept[0] = -1;
+        reads = table_reads;
         push_staged(number);
         setup = apb_first_cycle;
         while ((last_accept[0] < 0 || first_ready_low[0] < 0) && cycle - setup < 4000)
           @(posedge clk);
+        accepted = last_accept[0];
+        bubble = first_ready_low[0];
         $display("NOTE fence race round %0d: request at %0d, probe bubble at %0d, cycles after the setup", round,
-                 last_accept[0] - setup, first_ready_low[0] - setup);
+                 accepted - setup, bubble - setup);
         if (dip < 0) begin
-          dip = int'(first_ready_low[0] - setup);
-          lag = int'(last_accept[0] - setup) - 12;
+          dip = int'(bubble - setup);
+          lag = int'(accepted - setup) - 12;
         end
         wait_moves_done();
         wait_idle();
+
+        if (round > 0) begin
+          found = -1;
+          for (int read = reads; read < table_reads; read++)
+            if (found < 0 && table_read_line[read] == entry_line({2'b00, page}) && table_read_cycle[read] > accepted)
+              found = read;
+          if (accepted - bubble < -6 || accepted - bubble > -3)
+            report_error($sformatf("bench: fence race round %0d: request taken %0d edges from the probe bubble, outside 3 to 6 before it",
+                                   round, accepted - bubble));
+          if (found < 0 || table_read_cycle[found] >= moves[number].first_table_cycle)
+            report_error($sformatf("bench: fence race round %0d: no table read of the page before the commit, so its miss was not sent unflagged",
+                                   round));
+          else if (!table_answer_cycle.exists(found) || table_answer_cycle[found] <= bubble
+                   || table_answer_cycle[found] >= moves[number].first_table_cycle)
+            report_error($sformatf("bench: fence race round %0d: the page's table answer did not come while its fence held", round));
+        end
         reg_read(PORT0_MISS, misses_after);
-        victim = (victim + int'(misses_after - misses)) % 3;
+        victim = (victim + int'(misses_after - misses)) % remap_ways;
         for (int index = 0; index < 4; index++)
           host_send(0, page, 12'(16 * index), 0, 0);
         wait_idle();
@@ -2223,10 +2360,17 @@ module dmig_tb;
     // The second level's answer slots are reused in turn. A page that left
     // slot 2 gets its update while a new lookup enters that slot, and the
     // new page must keep its own dpn. After a core reset every lookup of a
-    // new page misses and takes the next slot.
+    // new page misses and takes the next slot, so the table reads since the
+    // reset number the slots. A lookup's table read leaves two edges after it
+    // enters its slot, and the update comes five edges after the table write
+    // acknowledge, so the read seven edges after the acknowledge marks the
+    // lookup that met the update.
     static task l2_answer_reuse();
       int lookups;
       int serial;
+      int first_read;
+      int moved_lookup;
+      bit met;
       // A new page's request takes eight cycles longer to reach its answer
       // slot than the update takes after the acknowledge. The rounds place
       // the request from two cycles early to two late.
@@ -2237,6 +2381,8 @@ module dmig_tb;
       recover_core();
       lookups = 0;
       serial = 0;
+      first_read = table_reads;
+      met = 0;
       for (int round = 0; round < 5; round++) begin
         bit [23:0] moved;
         bit [23:0] late;
@@ -2252,6 +2398,7 @@ module dmig_tb;
         serial++;
         map_extra(0, moved);
         host_send(0, moved, 12'h0, 0, 0);
+        moved_lookup = lookups;
         lookups++;
         do begin
           map_extra(0, {8'h7d, 16'(serial)});
@@ -2281,7 +2428,28 @@ module dmig_tb;
         host_send(0, late, 12'h4, 0, 0);
         host_send(0, moved, 12'h4, 0, 0);
         wait_idle();
+
+        begin
+          int late_read;
+          longint offset;
+          late_read = table_reads - 1;
+          offset = table_read_cycle[late_read] - moves[number].done_cycle;
+          $display("NOTE answer slot round %0d: moved page in slot %0d, new page in slot %0d, read %0d edges after the acknowledge",
+                   round, moved_lookup % 8, (late_read - first_read) % 8, offset);
+          if (table_reads - first_read != lookups)
+            report_error($sformatf("bench: answer slot round %0d: %0d table reads for %0d lookups of new pages", round,
+                                   table_reads - first_read, lookups));
+          if (table_read_line[late_read] != entry_line({2'b00, late})
+              || table_read_line[first_read + moved_lookup] != entry_line({2'b00, moved})
+              || (late_read - first_read) % 8 != 2 || moved_lookup % 8 != 2)
+            report_error($sformatf("bench: answer slot round %0d: the moved page took slot %0d and the new page slot %0d, both aimed at slot 2",
+                                   round, moved_lookup % 8, (late_read - first_read) % 8));
+          if (offset == 7)
+            met = 1;
+        end
       end
+      if (!met)
+        report_error("bench: no lookup entered the answer slot in the cycle of its update");
     endtask
 
     // A counter read waits for its snapshot. A long core reset that falls
@@ -2312,20 +2480,20 @@ module dmig_tb;
       core_reset();
       recover_core();
       for (int set = 0; set < 12; set++)
-        for (int index = 0; index < 4; index++) begin
+        for (int index = 0; index <= remap_ways; index++) begin
           map_extra(0, {16'(16'h7c01 + index), 8'(8'h50 + set)});
           pages.push_back({16'(16'h7c01 + index), 8'(8'h50 + set)});
         end
-      for (int index = 0; index < 3; index++) begin
+      for (int index = 0; index < remap_ways; index++) begin
         for (int set = 0; set < 12; set++)
-          host_send(0, pages[4 * set + index], 12'h0, 4'd2, 8'h00);
+          host_send(0, pages[(remap_ways + 1) * set + index], 12'h0, 4'd2, 8'h00);
         wait_idle();
       end
       victim = 0;
       for (int set = 0; set < 12; set++) begin
-        host_send(0, pages[4 * set + 3], 12'h0, 4'd2, 8'h00);
-        evicted.push_back(pages[4 * set + victim]);
-        victim = (victim + 1) % 3;
+        host_send(0, pages[(remap_ways + 1) * set + remap_ways], 12'h0, 4'd2, 8'h00);
+        evicted.push_back(pages[(remap_ways + 1) * set + victim]);
+        victim = (victim + 1) % remap_ways;
       end
       wait_idle();
 
@@ -2462,22 +2630,37 @@ module dmig_tb;
     // find the fill overwritten and park again. The push's setup phase is
     // six pclk edges after the grid edge, and the rounds move the requests
     // by one cycle across the park of the fourteenth entry.
+    // PORT0_MISS must rise by three in every round, for the page, the spill
+    // and the replay that missed again. The fence probe makes the last
+    // bubble on hreq0_ready before the commit, two edges after the fence
+    // arrives, and a replay whose bubble is six edges before it parks in the
+    // cycle of the fence.
     static task refetch_meets_fence();
+      bit met;
       settle();
       core_reset();
       recover_core();
       table_latency_low = 30;
       table_latency_high = 30;
+      met = 0;
       for (int round = 0; round < 5; round++) begin
         bit [23:0] page;
         bit [23:0] spill;
         int number;
         longint grid;
+        longint setup;
+        longint probe;
+        longint replay;
+        bit [31:0] misses;
+        bit [31:0] misses_after;
         page = {16'h7a41, 8'(8'h70 + round)};
         spill = {16'h7a42, 8'(8'h70 + round)};
         map_extra(0, page);
         map_extra(0, spill);
         stage(free_page(), 4'b0001, one_hpn(0, page));
+        reg_read(PORT0_MISS, misses);
+        ready_low_edges.delete();
+        ready_low_logging = 1;
 
         @(posedge pclk);
         #1;
@@ -2497,12 +2680,179 @@ module dmig_tb;
           host_send(0, page, 12'(16 * index), 4'd2, 8'h00);
         host_send(0, spill, 12'h0, 4'd2, 8'h00, 10);
         wait fork;
-        if (apb_first_cycle != grid + 60)
-          report_error($sformatf("bench: push setup at cycle %0d, planned for %0d", apb_first_cycle, grid + 60));
+        setup = apb_first_cycle;
+        if (setup != grid + 60)
+          report_error($sformatf("bench: push setup at cycle %0d, planned for %0d", setup, grid + 60));
+        while (moves[number].reads == 0 && cycle < watchdog_limit)
+          @(posedge clk);
+        ready_low_logging = 0;
 
         wait_moves_done();
         wait_idle();
         host_send(0, page, 12'h100, 4'd2, 8'h00);
+        wait_idle();
+        reg_read(PORT0_MISS, misses_after);
+
+        probe = -1;
+        replay = -1;
+        foreach (ready_low_edges[index])
+          if (ready_low_edges[index] > setup) begin
+            replay = probe;
+            probe = ready_low_edges[index];
+          end
+        $display("NOTE refetch round %0d: %0d misses, last replay bubble %0d edges before the probe bubble", round,
+                 misses_after - misses, probe - replay);
+        if (misses_after - misses != 3)
+          report_error($sformatf("bench: refetch round %0d: PORT0_MISS rose by %0d, expected 3 with one replay missing again", round,
+                                 misses_after - misses));
+        if (replay >= 0 && probe - replay == 6)
+          met = 1;
+      end
+      if (!met)
+        report_error("bench: no reparked entry met the fence in the cycle of its park");
+      latencies_default();
+    endtask
+
+    // A fill planned into the write slot of its own page's commit carries
+    // the old dpn and must be dropped. The request passes the fence compare
+    // three edges before the probe bubble, so its miss is not flagged, and
+    // its table read is held until the answer lands two edges before the
+    // move's table write acknowledge, which brings the fill to the port in
+    // the commit's cycle. A table read of port 1 queued behind it keeps the
+    // acknowledge in place, because the memory answers in order.
+    // The page's set is full and the victim is moved to each way in turn, so
+    // the fill plans way k and the commit way k + 1. A page of the set
+    // missed after the commit then takes way k + 1 back, and the page must
+    // miss again.
+    // The RTL before the late change fails this test, so it runs alone
+    // (+test=fill_into_commit) or at the end of r2_stale_fill with +fill_into_commit.
+    static task fill_into_commit();
+      int victim;
+      int spill;
+      int dip;
+      int lag;
+      bit [31:0] misses;
+      bit [31:0] misses_after;
+      settle();
+      core_reset();
+      recover_core();
+      victim = 0;
+      spill = 0;
+      dip = -1;
+      lag = 0;
+      for (int index = 0; index < remap_ways; index++) begin
+        map_extra(0, {16'(16'h7b30 + spill), 8'h37});
+        send_and_wait(0, {16'(16'h7b30 + spill), 8'h37});
+        spill++;
+      end
+
+      for (int round = -1; round < remap_ways; round++) begin
+        bit [7:0] set;
+        bit [23:0] page;
+        bit [23:0] other;
+        int number;
+        int reads;
+        int answer;
+        longint setup;
+        set = 8'(8'h39 + round);
+        for (int index = 0; index < remap_ways; index++) begin
+          map_extra(0, {16'(16'h7b40 + index), set});
+          send_and_wait(0, {16'(16'h7b40 + index), set});
+        end
+        while (round >= 0 && victim != round) begin
+          map_extra(0, {16'(16'h7b30 + spill), 8'h37});
+          send_and_wait(0, {16'(16'h7b30 + spill), 8'h37});
+          spill++;
+          victim = (victim + 1) % remap_ways;
+        end
+
+        page = {16'h7b4f, set};
+        other = {16'h7b4e, set};
+        map_extra(0, page);
+        map_extra(0, other);
+        map_extra(1, page);
+        stage(free_page(), 4'b0001, one_hpn(0, page));
+        reg_read(PORT0_MISS, misses);
+        watch_ready_from[0] = cycle;
+        first_ready_low[0] = -1;
+        timed_kind = TIMED_REQUEST;
+        timed_port = 0;
+        timed_hpn = page;
+        // the first round finds the probe bubble, as in fill_meets_fence
+        timed_offset = dip < 0 ? 12 : dip - lag - 3;
+        last_accept[0] = -1;
+        reads = table_reads;
+        if (round >= 0) begin
+          table_latency_low = 1500;
+          table_latency_high = 1500;
+        end
+        push_staged(number);
+        setup = apb_first_cycle;
+        while ((last_accept[0] < 0 || first_ready_low[0] < 0) && cycle - setup < 4000)
+          @(posedge clk);
+        if (dip < 0) begin
+          dip = int'(first_ready_low[0] - setup);
+          lag = int'(last_accept[0] - setup) - 12;
+        end
+        if (round >= 0) begin
+          while (table_reads == reads && cycle - setup < 4000)
+            @(posedge clk);
+          latencies_default();
+          send_and_wait(1, page);
+        end
+        wait_moves_done();
+        wait_idle();
+
+        answer = -1;
+        for (int read = reads; read < table_reads; read++)
+          if (answer < 0 && table_read_line[read] == entry_line({2'b00, page}))
+            answer = read;
+        if (round >= 0) begin
+          longint offset;
+          offset = answer >= 0 && table_answer_cycle.exists(answer) ? table_answer_cycle[answer] - moves[number].done_cycle : 0;
+          $display("NOTE fill into commit round %0d: request %0d edges from the probe bubble, table answer %0d edges from the acknowledge",
+                   round, last_accept[0] - first_ready_low[0], offset);
+          if (last_accept[0] - first_ready_low[0] != -3 || offset != -2)
+            report_error($sformatf("bench: fill into commit round %0d: the page's fill did not meet its commit", round));
+        end
+
+        // the page's old way goes to a new page, and the page misses again
+        send_and_wait(0, other);
+        send_and_wait(0, page);
+        for (int index = 0; index < 4; index++)
+          host_send(0, page, 12'(16 * index), 0, 0);
+        wait_idle();
+        reg_read(PORT0_MISS, misses_after);
+        victim = (victim + int'(misses_after - misses)) % remap_ways;
+      end
+    endtask
+
+    // Sixteen requests fill the hold queue. One of them, in entry k, is to
+    // an unmapped page, and the others are to one new mapped page, so the
+    // first of those waits for its fill and the rest wait behind it. The
+    // unmapped fill comes after the mapped one, while most of the others
+    // still wait, and only entry k may be answered with status 2. The rounds
+    // move k through every entry.
+    static task unmapped_behind_misses();
+      settle();
+      table_latency_low = 30;
+      table_latency_high = 30;
+      for (int entry = 0; entry < 16; entry++) begin
+        bit [23:0] page;
+        int answered;
+        page = {16'h7f31, 8'(8'ha0 + entry)};
+        map_extra(0, page);
+        answered = status2_count;
+        for (int index = 0; index < 16; index++)
+          if (index == entry)
+            host_send(0, unmapped_hpn(40 + entry), 12'h0, 0, 0);
+          else
+            host_send(0, page, 12'(4 * index), 4'(index % 2), 8'(index + 1));
+        while (status2_count == answered && cycle < watchdog_limit)
+          @(posedge clk);
+        if (model::outstanding_of(0) < 8)
+          report_error($sformatf("bench: only %0d requests of port 0 outstanding at the status 2 completion of entry %0d",
+                                 model::outstanding_of(0), entry));
         wait_idle();
       end
       latencies_default();
@@ -2521,6 +2871,12 @@ module dmig_tb;
         "dr12_unmapped": test_dr12_unmapped();
         "r2_stale_fill": test_r2_stale_fill();
         "r2_same_page_miss": test_r2_same_page_miss();
+        "fill_into_commit": begin
+          start_bench();
+          latency_probe();
+          fill_into_commit();
+          finish_bench();
+        end
         "r2_reset_cases": test_r2_reset_cases();
         "xcheck": test_xcheck();
         "fence_parking", "fill_meets_fence", "l2_answer_reuse", "counter_read_reset", "reset_in_fills",
