@@ -1,0 +1,137 @@
+Four-way derivative
+===================
+
+Release 1.1 builds the planned ``REMAP_WAYS`` = 4 as a derivative of release 1.0: the frozen
+RTL with both patches of the late change and ``w4/remap_ways.patch``, laid out by the same
+scripts in ``build/w4`` with the outlines in ``flow/w4`` (``flow/README.rst``, "Four-way
+derivative"). Every run below was made on this machine with 8 layout threads, on 2026-12-23.
+
+Outline
+-------
+
+The first partition outline, 163.296 x 82.08 um, was sized from the synthesis area (5,742 um2)
+and the ratio of routed to synthesized area of release 1.0 (1.167). It routed with 6,591 um2 of
+cells, taps and memories, 51.18% of its core, outside 52% within 0.5 points. The width was
+taken down by 2.592 um to 160.704 um (run 94), where the same content gave 51.95%.
+
+========================== ================= =================
+Run                        93                94
+========================== ================= =================
+die                        163.296 x 82.08   160.704 x 82.08
+core area                  12,878 um2        12,671 um2
+cells, taps, memories      6,591 um2         6,582 um2
+utilization                51.18%            51.95%
+flow setup / hold          +72.5 / +12.8 ps  +21.5 / +13.8 ps
+========================== ================= =================
+
+Slew on the scan enable
+-----------------------
+
+The first sign-off of the partition (run 94, not recorded) failed its electrical check on one
+net::
+
+    fail slew/func/SS: 9 pins over; worst rebuffer2662/A 0.342 ns (at most 0.32)
+
+An INVx1 that the setup repair of the clock-tree stage had put on ``scan_en`` drove eight
+inverters. The flow never saw its slew, because ``scan_en`` is constant under the functional
+mode's case analysis and the net then carries no slew. The routing stage now repairs slew and
+capacitance with the test pins freed when ``route_slew_margin`` is set (10% for the derivative),
+as the placement stage already did. That resized the inverter and added one buffer, and the
+electrical check then passed (13 of 13). Release 1.0 leaves the variable unset.
+
+Bench at four ways
+------------------
+
+The same run failed ``dr2_drain_epoch`` by its watchdog: ``reset_in_fills`` filled sets with
+three pages, which at four ways never forced the evictions that the test waits for. The bench
+now finds the number of ways at the pins at the start of every run but the workload (groups of
+3 to 6 new pages in empty sets, each requested again, counted with ``PORTi_MISS``), and every
+test that counted ways follows it. The sign-off rules forbid a bench to reach inside the design,
+so the parameter cannot be read. Two four-way mutants then survived: port 101 (the victim
+pointer moving on every miss) and top 20 (way 3's uncorrectable flag), and each got a test that
+kills it. Port 93 (way 3's stale-fill term stuck at 1) was killed by ``fill_into_commit``, which
+brings a fill into its commit's cycle with each way in turn. The RTL before the late change
+fails that test, so it runs only where a configuration asks for it (``+fill_into_commit`` on
+``r2_stale_fill`` in the derivative's designs).
+
+The three directed tests that rested on pipeline timings now fail when the case they aim at
+did not happen. Each was run once on a bad copy of the bench with the simulator
+(``poppy sim ... +test=TEST``):
+
+==================== ==================================== =====================================
+Bad copy             Change                               Result
+==================== ==================================== =====================================
+fill_late1           fence race request 1 cycle later     BENCH FAIL: request taken -2 edges
+                                                          from the probe bubble, outside 3 to 6
+fill_early1          the same, 1 cycle earlier            BENCH FAIL (round 4, -7 edges)
+fill_slow_table      table latency 1,500 cycles           BENCH FAIL: no table answer while the
+                                                          fence held (4 rounds)
+l2_late3             second-level round 3 cycles later    BENCH FAIL: no lookup entered the
+                                                          answer slot in the cycle of its update
+l2_slot3             new page aimed at slot 3             BENCH FAIL (5 errors)
+refetch_late3        reparked entry 3 cycles later        BENCH FAIL: no reparked entry met the
+                                                          fence in the cycle of its park
+refetch_spill_late   spill 300 cycles later               BENCH FAIL: PORT0_MISS rose by 2, not 3
+commit_late1         fill_into_commit 1 cycle later       BENCH FAIL: the fill did not meet its
+                                                          commit (4 rounds)
+l2_late1             second-level round 1 cycle later     BENCH PASS: the case moves to round 1
+refetch_late1        reparked entry 1 cycle later         BENCH PASS: the case moves to round 1
+==================== ==================================== =====================================
+
+The second-level and refetch checks ask that the aimed cycle occurs in one of five rounds, so
+a shift of one cycle still meets it in a neighbouring round, as the last two rows show.
+
+Function at three and four ways (``--only lock,design,bench,coverage,mutants``):
+
+============== ====== ======== ================ ==================
+Configuration  Lines  Branches Mutants, control Survivors
+============== ====== ======== ================ ==================
+dmig_port_w4   100%   99.5%    100%, 95%        98
+dmig_top_w4    99.6%  98.8%    100%, 95%        94
+dmig_port      100%   99.5%    100%, 90%        97, 101
+dmig_top       99.6%  98.8%    100%, 95%        94
+============== ====== ======== ================ ==================
+
+Port 98 at four ways is release 1.0's port 97 (entry 3's fill wait cleared a cycle early, which
+changes only timing), and top 94 is release 1.0's (``runs/closure.rst``).
+
+Placed cells
+------------
+
+``make w4-cell-origins``, from the databases of the recorded runs. Taps and fill are not counted
+in "cells".
+
+Partition::
+
+    stage          synthesis port_buffer      repair hold_buffer  clock_tree       spare     cells      tap
+    floorplan          16091           0           0           0           0           0     16091     1772
+    scan               16091           0           0           0           0           0     16091     1772
+    gplace             15984           0        1570           0           0          74     17628     1772
+    place              16088         345        1579           0           0          74     18086     1772
+    cts                16046         345        1492         881         272          74     19110     1772
+    route              16046         345        1493        1757         272          74     19987     1772
+    final              16046         345        1493        1757         272          74     19987     1772
+
+Top::
+
+    stage          synthesis port_buffer      repair hold_buffer  clock_tree       spare     cells      tap
+    floorplan          27574           0           0           0           0           0     27574    12884
+    scan               27574           0           0           0           0           0     27574    12884
+    gplace             27563           0        9568           0           0           0     37131    12884
+    place              27565        1415        9613           0           0           0     38593    12884
+    cts                27565        1415        9613        1829        1074           0     41496    12884
+    route              27565        1415        9722        4585        1074           0     44361    12884
+    shift_hold         27565        1415        9722        4587        1074           0     44363    12884
+    final              27565        1415        9722        4587        1074           0     44363    12884
+
+========================== =========== ============ ===========
+Placed cells, taps aside   Estimate    Release 1.0  Release 1.1
+========================== =========== ============ ===========
+partition                  21,000      19,218       19,987
+four partitions            84,000      76,872       79,948
+top                        15,000      45,482       44,363
+total                      99,000      122,354      124,311
+========================== =========== ============ ===========
+
+The derivative is 25.6% over the plan's estimate and 1.6% over release 1.0. The top's repair
+buffers, most of the top's excess, are broken down in ``top_repair_buffers.rst``.
