@@ -33,6 +33,23 @@ dmig_port_eco,setup_slack_ns,0.031837
 dmig_port_eco,synth_cells,15532
 dmig_port_eco,timed_endpoints,20500
 dmig_port_eco,wire_length_um,139411
+dmig_port_w4,bench_batch_copy_bytes_per_cycle,11.315
+dmig_port_w4,bench_copy_bytes_per_cycle,16
+dmig_port_w4,bench_cycles,10609
+dmig_port_w4,bench_hit_latency_cycles,7
+dmig_port_w4,bench_req_per_cycle,1
+dmig_port_w4,cell_area_um2,3345.94
+dmig_port_w4,core_area_um2,12670.8
+dmig_port_w4,die_area_um2,13190.6
+dmig_port_w4,excepted_endpoints,0
+dmig_port_w4,exceptions,3
+dmig_port_w4,hold_slack_ns,0.013448
+dmig_port_w4,period_ns,1
+dmig_port_w4,power_mw,44.7986
+dmig_port_w4,setup_slack_ns,0.023964
+dmig_port_w4,synth_cells,16091
+dmig_port_w4,timed_endpoints,20958
+dmig_port_w4,wire_length_um,147077
 dmig_top,bench_batch_copy_bytes_per_cycle,11.315
 dmig_top,bench_copy_bytes_per_cycle,16
 dmig_top,bench_cycles,10609
@@ -69,3 +86,21 @@ dmig_top_eco,setup_slack_ns,0.025461
 dmig_top_eco,synth_cells,27574
 dmig_top_eco,timed_endpoints,49332
 dmig_top_eco,wire_length_um,485395
+dmig_top_w4,bench_batch_copy_bytes_per_cycle,11.315
+dmig_top_w4,bench_copy_bytes_per_cycle,16
+dmig_top_w4,bench_cycles,10609
+dmig_top_w4,bench_hit_latency_cycles,7
+dmig_top_w4,bench_req_per_cycle,1
+dmig_top_w4,cell_area_um2,7336.89
+dmig_top_w4,core_area_um2,190374
+dmig_top_w4,die_area_um2,192559
+dmig_top_w4,excepted_endpoints,1676
+dmig_top_w4,exceptions,11
+dmig_top_w4,hold_slack_ns,0.012274
+dmig_top_w4,max_delays_ns,1
+dmig_top_w4,period_ns,1
+dmig_top_w4,power_mw,237.544
+dmig_top_w4,setup_slack_ns,0.015629
+dmig_top_w4,synth_cells,27574
+dmig_top_w4,timed_endpoints,49252
+dmig_top_w4,wire_length_um,503992

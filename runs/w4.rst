@@ -135,3 +135,55 @@ total                      99,000      122,354      124,311
 
 The derivative is 25.6% over the plan's estimate and 1.6% over release 1.0. The top's repair
 buffers, most of the top's excess, are broken down in ``top_repair_buffers.rst``.
+
+Worst paths
+-----------
+
+The three worst setup and hold paths of each level come from the recorded sign-off runs (98 and
+99, ``build/signoff/dmig_port_w4/timing`` and ``build/signoff/dmig_top_w4/timing``, functional
+mode, setup at SS with the 5% derates and hold at SS and FF). The flat ones come from
+``make w4-flat-timing`` (``build/w4/dmig_top/flat_func_*``), both levels linked flat with the
+extraction of each partition copy. Slack in ps.
+
+Partition, setup at SS::
+
+    24.0  u_remap_cache.g_way[0].u_ram.u_macro -> u_remap_cache.entry[135]$_DFF_P_
+    24.6  u_remap_cache.g_way[0].u_ram.u_macro -> u_remap_cache.entry[141]$_DFF_P_
+    30.2  u_remap_cache.g_way[0].u_ram.u_macro -> u_remap_cache.entry[150]$_DFF_P_
+
+Partition, hold at FF (at SS the least is +37.2)::
+
+    13.4  u_hold_queue.g_entry[11].stored_header[47]$_DFF_P_ -> result_header[72]$_DFF_P_
+    13.5  commit_slot_q$_DFF_P_ -> slot_hpn[0][23]$_DFFE_PP_
+    13.6  u_output_queue.g_entry[1].stored_header[61]$_DFF_P_ -> u_output_queue.g_entry[7].stored_header[61]$_DFF_P_
+
+Top, setup at SS::
+
+    15.6  freq3_ready -> u_freq_stage3.u_queue.g_entry[2].u_gate.u_icg
+    15.6  freq3_ready -> u_freq_stage3.u_queue.g_entry[5].u_gate.u_icg
+    16.4  freq3_ready -> u_freq_stage3.u_queue.g_entry[1].u_gate.u_icg
+
+Top, hold at FF (at SS the least is +28.7; shift mode gives the same paths)::
+
+    12.3  u_l2_cache.u_table.response_data[14]$_DFF_P_ -> u_l2_cache.u_table.response_data[18]$_DFF_P_
+    12.8  u_l2_cache.s2_word[0][17]$_DFF_P_ -> u_l2_cache.s2_key[13]$_DFF_P_
+    13.0  l2_rst_n$_DFF_P_ -> u_l2_cache.answer_fetch[1]$_DFFE_PP_
+
+Flat, setup at SS (the same path in the first three partition copies)::
+
+    25.9  u_port0/u_completion.u_free_list.free[240]$_SDFFE_PP1P_ -> u_port0/u_completion.u_free_list.free[45]$_SDFFE_PP1P_
+    25.9  u_port1/u_completion.u_free_list.free[240]$_SDFFE_PP1P_ -> u_port1/u_completion.u_free_list.free[45]$_SDFFE_PP1P_
+    25.9  u_port2/u_completion.u_free_list.free[240]$_SDFFE_PP1P_ -> u_port2/u_completion.u_free_list.free[45]$_SDFFE_PP1P_
+
+Flat, hold at FF (at SS the least is +29.0)::
+
+    12.7  u_l2_cache.u_table.response_data[14]$_DFF_P_ -> u_l2_cache.u_table.response_data[18]$_DFF_P_
+    12.8  u_l2_cache.s2_word[0][17]$_DFF_P_ -> u_l2_cache.s2_key[13]$_DFF_P_
+    13.1  l2_rst_n$_DFF_P_ -> u_l2_cache.answer_fetch[1]$_DFFE_PP_
+
+The partition's worst setup path is the read of way 0 into the entry register, through the
+correction and compare in the channel. The top's is the fabric ready of port 3, a fabric input
+with its 550 ps budget, into the clock-gate enables of that port's request queue at the east
+end of the die. Flat, the worst path is the partition's free-list update, its fourth worst
+alone (+32.1 ps there, +25.9 flat), and the read of way 0 reads no worse than +25.9. The
+reason for that difference was not traced.
