@@ -142,6 +142,32 @@ carries a manifest with every file's size, checksum and the build file it
 was copied from. The set after the late change is the one to integrate.
 
 
+Four-way derivative
+-------------------
+
+Release 1.1 is the same block with four remap-cache ways in each port
+(``REMAP_WAYS`` = 4) and the late change built in, so it needs no ECO set. Its
+function, ports, registers, clocks, resets, responders and port budgets are
+those above. Only the size of each port's remap cache differs, and firmware
+sees no difference. It is built by ``make signoff-w4`` and handed off by
+``make w4-handoff`` as one set (``build/w4/handoff/w4``), whose manifest is
+``runs/handoff_w4.txt``.
+
+The block is a rectangle of 760.32 x 253.26 um, with its pins on the same
+sides and layers as in the table above (read from
+``build/w4/dmig_top/final.def``). The partitions stand at a pitch of
+171.072 um, so each host's and each fabric channel's pins lie over or under
+its own partition, further east than in release 1.0. The M9 supply straps are
+1.6 um wide, a VSS and a VDD strap in every 10.692 um. Of the 3% static drop allowed on each
+rail, the partition uses 0.48% on VDD and 0.53% on VSS and the top 0.76% and
+0.78%, 1.24% and 1.31% in all (runs 98 and 99), estimates that rest on the
+memories' typical views. The block draws about 238 mW in the workload.
+
+Measured across both levels (``make check-targets-w4`` after run 99),
+``clk`` reaches its 29,417 sinks in 398.3 to 445.6 ps, a skew of 47.3 ps, and
+``pclk`` its 1,517 sinks in 185.5 to 204.7 ps, a skew of 19.2 ps.
+
+
 Firmware
 --------
 

@@ -79,6 +79,13 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 90  dmig_top  sign-off, whole +12.4    0    +12.0  n/a          0   n/a      release.rst
 91  dmig_port ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      release.rst
 92  dmig_top  ECO sign-off    +12.4    0    +12.0  n/a          0   n/a      release.rst
+93  port_w4   final           +72.46   0    +12.79 0            0   6,591    w4.rst
+94  port_w4   final, sign-off +24.0    0    +13.4  0            0   6,582    w4.rst
+95  port_w4   final           +21.49   0    +13.78 0            0   6,582    w4.rst
+96  top_w4    final, flat     +19.64   0    +12.65 0            0   n/a      w4.rst
+97  top_w4    sign-off, part  pass     0    pass   n/a          0   n/a      w4.rst
+98  port_w4   sign-off, whole +24.0    0    +13.4  n/a          0   n/a      w4.rst
+99  top_w4    sign-off, whole +15.6    0    +12.3  n/a          0   n/a      w4.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
@@ -94,6 +101,12 @@ are release runs in a fresh clone of commit bdf83ff on a second new machine, eac
 run before its top's, and runs 89 to 92 come from one whole ``make signoff
 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 67484ab (``release.rst``); all of them end
 in SIGNOFF PASS.
+
+Runs 93 to 99 are the four-way derivative's (release 1.1, ``w4.rst``), in ``build/w4``. Run 93
+had the first outline, and run 94's sign-off, not recorded, failed on one scan-enable net's
+slew and on a test that assumed three ways. Run 95 has the slew repair. Run 97 ran the top's
+layout checks alone and was stopped before its last two. Runs 98 and 99 come from one
+``make signoff-w4 SIGNOFF_FLAGS=--record`` and end in SIGNOFF PASS.
 
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional

@@ -187,3 +187,87 @@ with its 550 ps budget, into the clock-gate enables of that port's request queue
 end of the die. Flat, the worst path is the partition's free-list update, its fourth worst
 alone (+32.1 ps there, +25.9 flat), and the read of way 0 reads no worse than +25.9. The
 reason for that difference was not traced.
+
+Sign-off runs
+-------------
+
+Runs 98 and 99 come from one ``make signoff-w4 SIGNOFF_FLAGS=--record`` in the main build at
+commit 60c8f7b (04:32 to 06:23), which wrote the rows of ``dmig_port_w4`` and ``dmig_top_w4`` to
+``runs/signoff.csv``. Its summary::
+
+    build-port     passed        1 s
+    build-top      passed        4 s
+    signoff-port   passed      419 s
+    signoff-top    passed     6202 s
+    scan           passed        8 s
+    targets        passed       11 s
+    xcheck         passed        1 s
+    0 of 7 steps failed
+
+The verdict lines::
+
+    SIGNOFF PASS dmig_port_w4: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS dmig_top_w4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make check-targets-w4``, 14 of 14::
+
+    pass  insertion_clk          445.6 ps at u_l2_cache.g_miss[0].u_fifo.g_entry[4].stored_hpn[12]$_DFF_P_/CLK, 29417 sinks (at most 600)
+    pass  skew_clk               47.3 ps, 398.3 to 445.6 ps over partitions and top (at most 100)
+    pass  insertion_pclk         204.7 ps at u_apb_regs.u_storage.g_entry[6].stored_command[55]$_DFF_P_/CLK, 1517 sinks (at most 600)
+    pass  skew_pclk              19.2 ps, 185.5 to 204.7 ps over partitions and top (at most 100)
+    pass  dmig_port_slvt_share   2.53% (505 of 19987 standard cells, fill and taps aside; at most 35%)
+    pass  dmig_port_outline      160.704 x 82.080 um, 1.96:1 (2:1 within 10%)
+    pass  dmig_port_utilization  51.94% of 12670.8 um2 (52% within 0.5 points)
+    pass  dmig_port_routing_layers 20383 routed nets, signals up to M6 (at most M6), supplies up to M6 (at most M6), 0 nets too high 
+    pass  dmig_top_slvt_share    5.34% (2370 of 44363 standard cells, fill and taps aside; at most 35%)
+    pass  dmig_top_outline       760.320 x 253.260 um, 3.00:1 (3:1 within 10%)
+    pass  dmig_top_partition_channels 4 partitions, channels 10.368 10.368 10.368 um (at most 12)
+    pass  dmig_top_routing_layers 46014 routed nets, signals up to M7 (at most M7), supplies up to M9 (at most M9), 0 nets too high 
+    pass  ir_drop_VDD            1.239% = 0.475 + 0.764 (levels summed, at most 3%)
+    pass  ir_drop_VSS            1.312% = 0.529 + 0.783 (levels summed, at most 3%)
+
+Figures of the two runs (``build/signoff/dmig_*_w4/report.json``):
+
+=========================== ================ ================
+Figure                      dmig_port_w4     dmig_top_w4
+=========================== ================ ================
+setup slack, SS             +24.0 ps         +15.6 ps
+hold slack, SS and FF       +13.4 ps         +12.3 ps
+clock latency, mean         146.6 ps         399.2 ps
+clock skew                  16.2 ps          30.9 ps
+static drop, worst rail     0.53%            0.78%
+power, workload             44.8 mW          237.5 mW
+wire length                 147,077 um       503,992 um
+placed cells, taps aside    19,987           44,363
+synthesized cells           16,091           27,574
+die                         160.704 x 82.08  760.32 x 253.26
+=========================== ================ ================
+
+Before them, run 97 ran every check of ``dmig_top_w4`` but the function checks and the record
+(``--only``, 03:08 to 04:47, on the same layout). Every check that it reached passed. It was
+stopped before its routing and levels checks, because with run 99 beside it 7 GB of memory were
+left, and it gave no verdict.
+
+Release 1.0 after the derivative
+--------------------------------
+
+The derivative changes release 1.0's scripts only behind settings that it alone sets
+(``FLOW_VARIANT``, ``route_slew_margin``, ``HANDOFF_BUDGETS``). A fresh clone of commit 84891f3,
+with ``build/`` linked to an empty cache folder, ran ``make handoff`` in 10 min 9 s. Both
+manifests equal ``runs/handoff_before.txt`` and ``runs/handoff_after.txt`` line for line, but
+for the header and the checksums of the four GDS files, whose sizes are equal and whose records
+carry their build dates::
+
+    == before
+    < 38804106  9d5724d7...  dmig_port/final.gds
+    > 38804106  17d5c43f...  dmig_port/final.gds
+    < 361965814  61e8d925...  dmig_top/final.gds
+    > 361965814  05cc5b70...  dmig_top/final.gds
+    == after
+    < 38832062  3c5f187f...  dmig_port/final.gds
+    > 38832062  22da214c...  dmig_port/final.gds
+    < 361994146  7302487c...  dmig_top/final.gds
+    > 361994146  92a1ea72...  dmig_top/final.gds
+
+The later commits change only the bench, the derivative's design files, documents and ``runs/``,
+which ``make handoff`` does not read.
