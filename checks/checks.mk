@@ -57,19 +57,21 @@ checks: check-scan-port check-scan-top check-targets check-targets-eco
 # seed and folder, and the count of the partition's windows that the draws have checked
 DRC_SEEDS ?= 41 42 43 44 45 46 47 48
 DRC_DRAW_THREADS ?= 3
-DRC_DRAW_DIRS ?= $(BUILD)/signoff/dmig_port $(patsubst %/drc,%,$(wildcard $(BUILD)/drc_draws/s*/drc))
+DRC_CONFIG ?= dmig_port
+DRC_RUN_DIR ?= $(BUILD)/signoff/$(DRC_CONFIG)
+DRC_DRAW_DIRS ?= $(DRC_RUN_DIR) $(patsubst %/drc,%,$(wildcard $(BUILD)/drc_draws/s*/drc))
 PORT_DRC_COLUMNS = 16
 PORT_DRC_ROWS = 8
 .PHONY: drc-draws drc-windows
 drc-draws:
 	@mkdir -p $(BUILD)/drc_draws
 	@for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/dmig_port.toml --only drc --seed $$seed -j $(DRC_DRAW_THREADS) --out $(BUILD)/drc_draws/s$$seed \
+	  signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $$seed -j $(DRC_DRAW_THREADS) --out $(BUILD)/drc_draws/s$$seed \
 	    > $(BUILD)/drc_draws/s$$seed.log 2>&1; \
 	  grep -q '^PASS  drc' $(BUILD)/drc_draws/s$$seed.log || { tail -5 $(BUILD)/drc_draws/s$$seed.log; echo "seed $$seed: drc did not pass"; exit 1; }; \
 	  echo "seed $$seed: drc passed"; \
 	done
-	@$(MAKE) --no-print-directory drc-windows DRC_DRAW_DIRS="$(BUILD)/signoff/dmig_port $(addprefix $(BUILD)/drc_draws/s,$(DRC_SEEDS))"
+	@$(MAKE) --no-print-directory drc-windows DRC_DRAW_DIRS="$(DRC_RUN_DIR) $(addprefix $(BUILD)/drc_draws/s,$(DRC_SEEDS))"
 drc-windows:
 	@$(PYTHON_EXE) checks/drc_windows.py $(PORT)/final.def $(PORT_DRC_COLUMNS) $(PORT_DRC_ROWS) $(DRC_DRAW_DIRS)
 

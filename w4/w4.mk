@@ -29,6 +29,15 @@ check-targets-w4: $(W4)/rtl.stamp
 check-scan-w4: $(W4)/rtl.stamp
 	@$(W4_MAKE) check-scan-port check-scan-top CHECKS=$(W4)/checks
 
+# further drc draws of the derivative's partition, beside its sign-off run's own draw
+# the deck divides its wider die into 17 by 9 windows
+W4_DRC_GRID = PORT_DRC_COLUMNS=17 PORT_DRC_ROWS=9
+.PHONY: drc-draws-w4 drc-windows-w4
+drc-draws-w4: $(W4)/rtl.stamp
+	@$(W4_MAKE) drc-draws DRC_CONFIG=dmig_port_w4 DRC_RUN_DIR=build/signoff/dmig_port_w4 $(W4_DRC_GRID)
+drc-windows-w4: $(W4)/rtl.stamp
+	@$(W4_MAKE) drc-windows DRC_CONFIG=dmig_port_w4 DRC_RUN_DIR=build/signoff/dmig_port_w4 $(W4_DRC_GRID)
+
 # four-state run of the derivative's RTL
 xcheck-w4: $(W4)/rtl.stamp
 	@mkdir -p $(W4)/xcheck
