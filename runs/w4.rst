@@ -271,3 +271,20 @@ carry their build dates::
 
 The later commits change only the bench, the derivative's design files, documents and ``runs/``,
 which ``make handoff`` does not read.
+
+Further drc draws
+-----------------
+
+``make drc-draws-w4`` ran twelve more drc draws of the derivative's partition (seeds 41 to 46 and
+51 to 56, ``--only drc``, two at a time at 3 threads each, 06:27 to 07:12), and all twelve
+passed. The deck divides this die into 17 by 9 windows (153) and draws 36 a run. Counted by
+``make drc-windows-w4`` over run 98 and the twelve draws::
+
+    runs: 13
+    windows checked at least once: 102 of 153
+    logic cells in windows never checked: 243
+
+Two windows of the draws (window 35 of seed 44 and window 34 of seed 53) could not be placed,
+because no supply strap crosses them, so they are not counted, and the count exits with an
+error, as it must while windows are left. The 51 windows never drawn hold 243 logic cells; the
+others hold only fill, taps or the memories.
