@@ -286,5 +286,5 @@ passed. The deck divides this die into 17 by 9 windows (153) and draws 36 a run.
 
 Two windows of the draws (window 35 of seed 44 and window 34 of seed 53) could not be placed,
 because no supply strap crosses them, so they are not counted, and the count exits with an
-error, as it must while windows are left. The 51 windows never drawn hold 243 logic cells; the
-others hold only fill, taps or the memories.
+error, as it must while windows are left. The 51 windows never drawn hold 243 logic cells in
+all, the rest of them fill, taps and memory area.
