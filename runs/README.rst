@@ -86,6 +86,8 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 97  top_w4    sign-off, part  pass     0    pass   n/a          0   n/a      w4.rst
 98  port_w4   sign-off, whole +24.0    0    +13.4  n/a          0   n/a      w4.rst
 99  top_w4    sign-off, whole +15.6    0    +12.3  n/a          0   n/a      w4.rst
+100 port_w4   release run     +24.0    0    +13.4  n/a          0   n/a      w4.rst
+101 top_w4    release run     +15.6    0    +12.3  n/a          0   n/a      w4.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
@@ -106,7 +108,9 @@ Runs 93 to 99 are the four-way derivative's (release 1.1, ``w4.rst``), in ``buil
 had the first outline, and run 94's sign-off, not recorded, failed on one scan-enable net's
 slew and on a test that assumed three ways. Run 95 has the slew repair. Run 97 ran the top's
 layout checks alone and was stopped before its last two. Runs 98 and 99 come from one
-``make signoff-w4 SIGNOFF_FLAGS=--record`` and end in SIGNOFF PASS.
+``make signoff-w4 SIGNOFF_FLAGS=--record`` and end in SIGNOFF PASS. Runs 100 and 101 come
+from one whole ``make signoff-w4 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 02035f0
+with an empty cache folder, and end in SIGNOFF PASS with every figure equal to the record.
 
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional

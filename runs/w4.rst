@@ -248,6 +248,52 @@ Before them, run 97 ran every check of ``dmig_top_w4`` but the function checks a
 stopped before its routing and levels checks, because with run 99 beside it 7 GB of memory were
 left, and it gave no verdict.
 
+Release run
+-----------
+
+``make signoff-w4 SIGNOFF_FLAGS=--release`` ran once, whole, in ``/work/rel11``, a fresh clone
+of commit 02035f0 with ``build/`` linked to an empty cache folder, from 07:41 to 11:37 on
+2026-12-23 (3 h 56 min, 8 sign-off threads). The machine had been replaced since the record
+run, so nothing of the earlier builds was left. The top's run took 3 h 27 min, against 1 h 43
+min for run 99, because a drc draw of the same top (below) ran beside it at 4 and then 6
+threads. The end of its log::
+
+    == summary
+    build-port     passed      143 s
+    build-top      passed      644 s
+    signoff-port   passed      920 s
+    signoff-top    passed    12432 s
+    scan           passed       15 s
+    targets        passed       24 s
+    xcheck         passed        1 s
+    0 of 7 steps failed
+
+The verdict lines::
+
+    run 100  SIGNOFF PASS dmig_port_w4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    run 101  SIGNOFF PASS dmig_top_w4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Under ``--release`` the command compares each figure with ``runs/signoff.csv``, and the record
+check passed at both levels (19 of 19 and 20 of 20). Every figure in the table of runs 98 and
+99 above came out the same in ``report.json`` of runs 100 and 101. ``make check-targets-w4``
+passed 14 of 14 with the same lines as after run 99, the scan shift passed through all 2 and
+10 chains, and the four-state check found no unknown control output in 8,889 cycles. The flat
+timing of the release build (``build/w4/dmig_top/flat_*_slack.rpt``), worst slack in ps::
+
+    mode   corner  setup    hold
+    func   SS      +25.90   +28.99
+    func   TT      +126.55  +17.88
+    func   FF      +196.01  +12.65
+    shift  SS      +320.35  +28.99
+    shift  TT      +545.12  +17.88
+    shift  FF      +667.50  +12.65
+
+``make w4-handoff`` in the same clone then wrote the derivative's set in 50 s. Its manifest
+equals ``runs/handoff_w4.txt``, which the earlier machine's clone of the same commit wrote,
+line for line but for the checksums of the two GDS files, whose sizes are equal and whose
+records carry their build dates. Every other file of the set, the databases, netlists, SPEF,
+views and flat reports among them, is byte for byte the same on both machines.
+
 Release 1.0 after the derivative
 --------------------------------
 
@@ -288,3 +334,17 @@ Two windows of the draws (window 35 of seed 44 and window 34 of seed 53) could n
 because no supply strap crosses them, so they are not counted, and the count exits with an
 error, as it must while windows are left. The 51 windows never drawn hold 243 logic cells in
 all, the rest of them fill, taps and memory area.
+
+The top's drc had the one draw of run 99 (repeated by run 101, whose seed is the same). Two
+more draws ran from the release clone's build (``signoff run signoff/dmig_top_w4.toml --only
+drc --seed 2`` and ``--seed 3``, each with its own ``--out``, beside run 101), and both passed,
+in 7,443 s at 4 threads and 4,385 s at 6. The deck divides the top into 77 by 26 windows
+(2,002) and draws 401 a run. ``checks/drc_windows.py`` on the top's ``final.def``, over run 101
+and the two draws::
+
+    runs: 3
+    windows checked at least once: 776 of 2002
+    logic cells in windows never checked: 2375
+
+Cells are counted from the top's own DEF, so a window over a partition shows none of the
+partition's cells. The top's drc has therefore checked 776 of its 2,002 windows, not all.
