@@ -335,16 +335,19 @@ because no supply strap crosses them, so they are not counted, and the count exi
 error, as it must while windows are left. The 51 windows never drawn hold 243 logic cells in
 all, the rest of them fill, taps and memory area.
 
-The top's drc had the one draw of run 99 (repeated by run 101, whose seed is the same). Two
+The top's drc had the one draw of run 99 (repeated by run 101, whose seed is the same). Three
 more draws ran from the release clone's build (``signoff run signoff/dmig_top_w4.toml --only
-drc --seed 2`` and ``--seed 3``, each with its own ``--out``, beside run 101), and both passed,
-in 7,443 s at 4 threads and 4,385 s at 6. The deck divides the top into 77 by 26 windows
-(2,002) and draws 401 a run. ``checks/drc_windows.py`` on the top's ``final.def``, over run 101
-and the two draws::
+drc --seed N``, seeds 2 to 4, each with its own ``--out``), and all three passed: seed 2 in
+7,443 s at 4 threads beside run 101, seed 3 in 4,385 s at 6 threads, seed 4 in 3,665 s at 8
+threads beside a CI run. The deck divides the top into 77 by 26 windows (2,002) and draws 401
+a run. ``checks/drc_windows.py`` on the top's ``final.def``, over run 101 and the three
+draws::
 
-    runs: 3
-    windows checked at least once: 776 of 2002
-    logic cells in windows never checked: 2375
+    runs: 4
+    windows checked at least once: 917 of 2002
+    logic cells in windows never checked: 1743
+
+After three runs the count was 776 windows.
 
 Cells are counted from the top's own DEF, so a window over a partition shows none of the
-partition's cells. The top's drc has therefore checked 776 of its 2,002 windows, not all.
+partition's cells. The top's drc has therefore checked 917 of its 2,002 windows, not all.
