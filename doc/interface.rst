@@ -21,12 +21,12 @@ edge of ``clk`` unless another clock is named.
 Clocks and resets
 -----------------
 
-========  ==========================================================
+========  ======================================================================
 clock     use
-========  ==========================================================
+========  ======================================================================
 clk       core clock, 1.000 ns, all ports except APB
-pclk      APB clock, 10.0 ns, asynchronous to clk
-========  ==========================================================
+pclk      APB clock, 10.0 ns, asynchronous to clk, period at least 8 clk periods
+========  ======================================================================
 
 ``rst_n`` resets the core domain and ``prst_n`` the APB domain. Both are
 active low, asserted asynchronously and released through a synchronizer in the
@@ -137,16 +137,17 @@ block does not make valid depend on ready. Its ready outputs come from
 flops, and the block takes every transfer offered while its ready is 1.
 
 The inputs ``cp_rdata_valid``, ``tbl_rdata_valid``, ``cp_wack_valid`` and
-``tbl_wack_valid`` have no ready and are taken at every edge at which they
-are high. The memory returns read data and acknowledges in the order of the
-accepted requests, at least one edge after the request transfer. It must
-return one read data beat per accepted read and one acknowledge per accepted
-write. Table reads and writes are served in the order accepted across the two
-table channels, so a table read accepted after a table write to the same line
-returns the written entry. When a table read and a table write are accepted
-at the same edge, their order is free. The copy channels need no order
-between them, because the block does not have a copy read and a copy write
-to one page outstanding together.
+``tbl_wack_valid`` have no ready and are taken at every edge at which they are
+high. Read data and a write acknowledge may arrive at the same edge. The
+memory returns read data and acknowledges in the order of the accepted
+requests, at least one edge after the request transfer. It must return one
+read data beat per accepted read and one acknowledge per accepted write. Table
+reads and writes are served in the order accepted across the two table
+channels, so a table read accepted after a table write to the same line
+returns the written entry. When a table read and a table write are accepted at
+the same edge, their order is free. The copy channels need no order between
+them, because the block does not have a copy read and a copy write to one page
+outstanding together.
 
 Each fabric request gets one fabric completion, in any order. A
 completion must carry a transaction id that is outstanding at its port. A
@@ -261,9 +262,10 @@ indexed by ``hpn[7:0]`` with tag ``hpn[23:8]``. ``REMAP_WAYS`` is a parameter
 of ``dmig_port`` (3 to 5). Release 1.0 is built with 3 and release 1.1 with
 4. A page occupies at
 most one way of its port. The way of a fill is chosen when its miss is looked
-up: the way that holds the tag, else an invalid way, else the way chosen by a
-round-robin victim pointer. The pointer moves only when a miss takes the way
-it points to. Each way word is 64 bits:
+up: the way that holds the tag, else the lowest-numbered way with a
+double-bit error, else the lowest-numbered invalid way, else the way named by
+the port's victim pointer, one for all its sets, which then moves to the next
+way. The pointer moves at no other time. Each way word is 64 bits:
 
 =======  ===================================================================
 bits     content
@@ -349,7 +351,8 @@ Seen at the pins, a move of page src to dst does the following:
 3. After the last copy write acknowledge, one table write per masked host.
    Their order among themselves is free.
 4. After the last table write acknowledge, the commit and release inside the
-   block.
+   block. ``DONE_COUNT`` rises and ``IRQ.DONE`` is set at most 20 ``clk``
+   cycles and 3 ``pclk`` cycles after that acknowledge.
 
 A request of host h to hpn_h of a masked move leaves with either src or dst:
 
@@ -372,9 +375,10 @@ Firmware rules, not checked by the block:
 
 * src differs from dst. A command with src = dst has an undefined result.
 * dst is mapped by no host when the command is pushed.
-* The mask names every host that maps src.
+* The mask names exactly the hosts that map src.
 * ``TABLE_BASE`` is written only while ``HOST_EN`` is 0 and no move is queued
-  or running.
+  or running. The caches keep their entries, so the table at the new base
+  must hold the same entries as the old one.
 
 
 Registers
@@ -383,8 +387,9 @@ Registers
 The registers are 32 bits wide in the ``pclk`` domain. ``apb_paddr[11:2]``
 selects the register and ``apb_paddr[1:0]`` is ignored. Bits not listed read 0
 and are not written. An offset not listed reads 0 with ``pslverr`` = 0, and a
-write to it is ignored. A write to a read-only register is ignored with
-``pslverr`` = 0. Reset values are those after both resets.
+write to it is ignored. A write to a read-only register is ignored, with
+``pslverr`` = 0 except in the cases listed under `APB accesses`_. Reset
+values are those after both resets.
 
 ======  ===============  ======  =================================================
 offset  register         access  content
@@ -425,7 +430,9 @@ bits  field       access  reset  function
 A core reset clears ``HOST_EN``. From then until ``STATUS.CORE_READY`` = 1 the
 bit stays 0 and a write of 1 to it is ignored, while ``IRQ_EN`` is written as
 usual. Each write to ``CTRL`` or ``TABLE_BASE`` copies both registers to the
-core domain. ``STATUS.HOST_EN_ACTIVE`` shows the copy in use.
+core domain. ``STATUS.HOST_EN_ACTIVE`` shows the copy in use. While
+``CORE_READY`` = 1, the copy lands, and ``HOST_EN_ACTIVE`` shows it, at most
+8 ``pclk`` cycles after the write ends.
 
 STATUS (0x04)
 ~~~~~~~~~~~~~
@@ -444,8 +451,8 @@ bits  field           access  reset  function
 ====  ==============  ======  =====  =========================================
 
 A command counts as queued from its push until the engine takes it. The
-fields that come from the core domain are synchronized into ``pclk`` and lag
-it by a few ``pclk`` cycles. ``BUSY`` can stay 1 for a few cycles after
+fields that come from the core domain show a change made there at most
+three ``pclk`` cycles later. ``BUSY`` can stay 1 for one ``pclk`` cycle after
 ``DONE_COUNT`` has counted the last move. Completion is polled on
 ``DONE_COUNT`` or ``IRQ.DONE``. Writing 1 to bit 9 clears ``ABANDONED``, and
 the rest of a write to ``STATUS`` is ignored.
@@ -555,16 +562,16 @@ access                          error when
 write to CMD_PUSH               ``CORE_READY`` = 0, the queue is full, MASK =
                                 0, or a move that was running at an APB reset
                                 has not finished
-read of DONE_COUNT              ``CORE_READY`` = 0
-read of PORT<i>_ECC             ``CORE_READY`` = 0
-read of PORT<i>_MISS            ``CORE_READY`` = 0
-read of L2_PARITY               ``CORE_READY`` = 0
+access to DONE_COUNT            ``CORE_READY`` = 0
+access to PORT<i>_ECC           ``CORE_READY`` = 0
+access to PORT<i>_MISS          ``CORE_READY`` = 0
+access to L2_PARITY             ``CORE_READY`` = 0
 ==============================  ==============================================
 
 ``STATUS`` always answers without error. ``CORE_READY`` as read in ``STATUS``
 decides the error. It is 0 during a core reset, the sweeps and the control
-copy that follows them, and for a few ``pclk`` cycles after an APB reset while
-the core state is synchronized again.
+copy that follows them, and for at most 5 ``pclk`` cycles after ``prst_n``
+rises while the core state is synchronized again.
 
 
 Latency and throughput
@@ -638,7 +645,9 @@ completion of the older requests), L\ :sub:`rd` the copy read latency,
 L\ :sub:`wack` the copy write acknowledge latency, T\ :sub:`tbl` the cycles
 from the move's first table write to its last table write acknowledge, and C
 the engine's cycles for the fence, the second-level update and the
-commit. Two fence slots let two independent moves overlap, so
+commit. Of C, at most 16 cycles fall between the last table write
+acknowledge and the commit. Two fence slots let two independent moves
+overlap, so
 
   P = max(256, S / 2)
 
@@ -778,8 +787,9 @@ A reset on ``rst_n`` with ``prst_n`` high does the following:
   its 2048 sets (2048 cycles).
 * ``CTRL`` and ``TABLE_BASE`` are then copied to the core domain again, and
   ``STATUS.CORE_READY`` rises.
-* ``fcpl<i>_ready`` rises with ``CORE_READY``. ``hreq<i>_ready`` rises only
-  after firmware has written ``HOST_EN`` = 1 and the copy has landed.
+* ``fcpl<i>_ready`` and ``hreq<i>_ready`` rise only after firmware has
+  written ``HOST_EN`` = 1 and the copy has landed. Clearing ``HOST_EN``
+  after that does not lower ``fcpl<i>_ready``.
 
 ``CTRL.IRQ_EN``, ``TABLE_BASE``, the command staging registers and
 ``IRQ.DONE`` keep their values.
@@ -807,6 +817,8 @@ A reset on ``prst_n`` with ``rst_n`` high does the following:
 * The core copies of ``CTRL`` and ``TABLE_BASE`` keep their values and host
   traffic goes on. ``STATUS.HOST_EN_ACTIVE`` can read 1 while ``CTRL.HOST_EN``
   reads 0.
+* While ``CORE_READY`` reads 0 after the release, ``BUSY`` and
+  ``HOST_EN_ACTIVE`` read 0 too.
 * The error and miss counters keep their values.
 
 Firmware then writes ``TABLE_BASE`` and then ``CTRL`` with the values in use,
