@@ -18,10 +18,10 @@ any flop or macro is at most 600 ps, and the skew across the partitions and
 the top is at most 100 ps. Measured across both levels on the release build
 (``make check-targets-eco`` after run 88, ``runs/release.rst``), ``clk``
 reaches its 29,025 sinks in 381.0 to 428.1 ps, a skew of 47.1 ps, and
-``pclk`` its 1,517 sinks in 213.5 to 229.2 ps, a skew of 15.7 ps. ``pclk`` runs at 100 MHz and may have any phase and
-frequency relation to ``clk``, because every crossing goes through a
-synchronizer. In scan shift both clocks run at 100 MHz. Both clocks must run
-while their reset is asserted.
+``pclk`` its 1,517 sinks in 213.5 to 229.2 ps, a skew of 15.7 ps. ``pclk``
+runs at 100 MHz, asynchronous to ``clk``, and its period must be at least
+eight ``clk`` periods. In scan shift both clocks run at 100 MHz. Both clocks
+must run while their reset is asserted.
 
 
 Resets
@@ -49,7 +49,7 @@ The memory behind the ``cp_`` and ``tbl_`` ports must meet these rules:
 * Read data and write acknowledges return in the order of the accepted
   requests, one per request, at least one cycle after the request.
 * The read data and acknowledge inputs have no ready. The block takes them in
-  every cycle.
+  every cycle. Read data and a write acknowledge may arrive at the same edge.
 * Table reads and writes are served in the order they were accepted across
   the two table channels.
 * The table occupies 256 MB from the device page in ``TABLE_BASE``.
@@ -196,8 +196,8 @@ Moving pages
    cleared by writing 1 to ``IRQ.DONE``.
 
 Moves complete in the order pushed. The source and destination must differ,
-the destination must be mapped by no host, and the mask must name every host
-that maps the source. Up to 8 commands can be queued while moves run.
+and the destination must be mapped by no host. The mask names exactly the
+hosts that map the source. Up to 8 commands can be queued while moves run.
 
 After a core reset
 ~~~~~~~~~~~~~~~~~~
@@ -208,10 +208,11 @@ of some of its hosts and not the others. Firmware recovers as follows:
 
 1. Poll ``STATUS`` until ``CORE_READY`` = 1.
 2. If ``STATUS.ABANDONED`` = 1, read the table entries of every move that was
-   pushed and not yet seen complete. A move whose masked entries all hold its
-   destination has completed. For any other move, write every masked entry
-   back to its source with ``valid`` = 1, and push the move again if it is
-   still wanted.
+   pushed and not yet seen complete. A move has completed when each of its
+   masked entries holds its destination or the destination of a later move.
+   Deciding on the entries as read, and taking the moves from the newest to
+   the oldest, write every masked entry of each other move back to its
+   source with ``valid`` = 1, and push the move again if it is still wanted.
 3. Write 1 to ``STATUS.ABANDONED`` to clear it.
 4. Write ``CTRL`` with ``HOST_EN`` = 1 and poll ``HOST_EN_ACTIVE``.
 
