@@ -190,19 +190,21 @@ from all four partitions in the same cycle, six cycles after the issue.
 Remap cache
 ~~~~~~~~~~~
 
-A page occupies at most one way of a port. The port raises one miss per hpn.
-A request that misses while an older request to the same hpn is parked or in
-the pipeline waits for that fill and sends no miss. A fill writes the way
-chosen at the lookup of its miss: the way that holds the tag, else an invalid
-way, else the victim. Misses to different pages of one set that wait at once
-can therefore be given the same invalid way, and only the last of their fills
-stays cached. This is a known weakness of the frozen design: the answers are
-right, and the lost pages miss again. Choosing the way when the fill is
-written would keep up to ``REMAP_WAYS`` of them. A
-fill is dropped when its hpn is fenced in its write cycle, and also when a
-fence for its hpn arrived at any time after its miss was sent. The
-outstanding miss is flagged when the fence arrives. The waiting requests
-then replay, park while the fence holds, and miss again after the commit.
+A page occupies at most one way of a port. The port raises one miss per hpn. A
+request that misses while an older request to the same hpn is parked or in the
+pipeline waits for that fill and sends no miss. A fill writes the way chosen
+at the lookup of its miss: the way that holds the tag, else the
+lowest-numbered way with a double-bit error, else the lowest-numbered invalid
+way, else the way under the port's victim pointer, which then moves on. Misses
+to different pages of one set that wait at once can therefore be given the
+same invalid way, and only the last of their fills stays cached. This is a
+known weakness of the frozen design: the answers are right, and the lost pages
+miss again. Choosing the way when the fill is written would keep up to
+``REMAP_WAYS`` of them. A fill is dropped when its hpn is fenced in its write
+cycle, and also when a fence for its hpn arrived at any time after its miss
+was sent. The outstanding miss is flagged when the fence arrives. The waiting
+requests then replay, park while the fence holds, and miss again after the
+commit.
 
 Epochs and drain
 ~~~~~~~~~~~~~~~~
@@ -661,7 +663,11 @@ both       10.0 ns   scan shift mode
 
 Paths between ``clk`` and ``pclk`` end in synchronizers. The Gray-coded
 pointers and counts among them are held to a maximum delay of 1.0 ns, so that
-their bits arrive within one core cycle of each other.
+their bits arrive within one core cycle of each other. ``STATUS.BUSY``
+combines two synchronized bits that change on one ``clk`` edge within five
+``clk`` cycles of a push. It is read consistently while the ``pclk`` period
+is at least eight ``clk`` periods, because no ``pclk`` edge then falls near
+that change.
 
 Every functional port is registered next to its pin. The outside budgets are
 counted from the mean clock arrival at the port registers:
