@@ -25,7 +25,7 @@ CHECK_MACRO_LIBS = $(foreach m,$(PORT_MACROS) $(TOP_MACROS),$(KIT_LIBS)/$(m).lib
 IR_REPORTS = $(BUILD)/signoff/dmig_port/report.json=build/dmig_port/final.def $(BUILD)/signoff/dmig_top/report.json=build/dmig_top/final.def
 
 # checks of the routed databases, which never start the flow
-.PHONY: check-scan-port check-scan-top check-targets check-targets-eco check-cases checks
+.PHONY: check-scan-port check-scan-top check-scan-top-eco check-targets check-targets-eco check-cases checks
 check-scan-port:
 	@CELL_MODELS=$(CELL_MODELS) NETLIST_SIM=$(NETLIST_SIM) SIM_THREADS=$(CHECK_THREADS) checks/scan_shift.sh dmig_port $(PORT)/final.v $(PORT)/scan_chains.rpt $(CHECKS)/scan_port
 
@@ -46,12 +46,16 @@ check-targets:
 	PORT_TOP_LAYER=$(PORT_TOP_LAYER) TOP_SIGNAL_LAYER=$(TOP_SIGNAL_LAYER) TOP_SUPPLY_LAYER=$(TOP_SUPPLY_LAYER) \
 	checks/targets.sh $(CHECKS)/targets
 
-# the same targets with the changed partition in the reassembled top
+# the same targets and the top's chains after the late change
 check-targets-eco:
-	@$(MAKE) --no-print-directory check-targets PORT=$(ECO_PORT) CHECKS=$(CHECKS)/eco \
-	IR_REPORTS="$(BUILD)/signoff/dmig_port_eco/report.json=$(ECO_PORT)/final.def $(BUILD)/signoff/dmig_top_eco/report.json=build/dmig_top/final.def"
+	@$(MAKE) --no-print-directory check-targets PORT=$(ECO_PORT) TOP=$(ECO_TOP) CHECKS=$(CHECKS)/eco \
+	IR_REPORTS="$(BUILD)/signoff/dmig_port_eco/report.json=$(ECO_PORT)/final.def $(BUILD)/signoff/dmig_top_eco/report.json=$(ECO_TOP)/final.def"
 
-checks: check-scan-port check-scan-top check-targets check-targets-eco
+check-scan-top-eco:
+	@CELL_MODELS=$(CELL_MODELS) NETLIST_SIM=$(NETLIST_SIM) SIM_THREADS=$(CHECK_THREADS) checks/scan_shift.sh dmig_top $(ECO_TOP)/final.v $(ECO_TOP)/scan_chains.rpt $(CHECKS)/eco/scan_top \
+	dmig_port=$(ECO_PORT)/final.v=$(PORT)/scan_chains.rpt
+
+checks: check-scan-port check-scan-top check-scan-top-eco check-targets check-targets-eco
 
 # further drc draws of the partition, each a sign-off run of the drc check alone with its own
 # seed and folder, and the count of the partition's windows that the draws have checked
@@ -84,7 +88,7 @@ check-cases:
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SETTINGS = SYNTH_THREADS=$(SIGNOFF_THREADS)
 SIGNOFF_STEPS = build-port build-top build-eco signoff-port signoff-top signoff-port-eco signoff-top-eco \
-  scan-port scan-top targets targets-eco xcheck eco-test
+  scan-port scan-top scan-top-eco targets targets-eco xcheck xcheck-eco eco-test
 
 .PHONY: signoff $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 signoff:
@@ -128,8 +132,10 @@ signoff-step-signoff-top-eco:
 
 signoff-step-scan-port: check-scan-port
 signoff-step-scan-top: check-scan-top
+signoff-step-scan-top-eco: check-scan-top-eco
 signoff-step-targets: check-targets
 signoff-step-targets-eco: check-targets-eco
 signoff-step-xcheck:
 	@tests/xcheck/run.sh
+signoff-step-xcheck-eco: xcheck-eco
 signoff-step-eco-test: eco-test

@@ -69,24 +69,33 @@ $(ECO_PORT_VIEWS) &: $(ECO_PORT)/views.inputs $(PORT)/final.lef
 	done
 	@cmp -s $(ECO_PORT)/final.lef $(PORT)/final.lef || { echo "eco: the partition's abstract changed"; diff $(PORT)/final.lef $(ECO_PORT)/final.lef | head -20; exit 1; }
 
-# the top reassembled: its routed database as it was, with the changed partition's layout merged in
-$(ECO_TOP)/gds.inputs: $(TOP)/final.def $(ECO_PORT)/final.gds $(ECO_PORT)/final.lef flow/gds.py FORCE
-	$(call content_stamp,$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(GDS_FILES))
-$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.inputs
-	@echo "eco: dmig_top gds"
-	@$(PYTHON_EXE) flow/gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(ECO_PORT)/final.lef \
-	--gds $(GDS_FILES) --block $(ECO_PORT)/final.gds --allow-empty fakeram $(TOP)/final.def $@ > $(ECO_TOP)/gds.log 2>&1 || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
+# the top, built again from the patched RTL around the changed partition, whose abstract is the
+# one that the frozen top was built with
+ECO_TOP_RTL = $(patsubst $(RTL_ROOT)/%,$(ECO_RTL)/%,$(sort $(wildcard $(RTL_ROOT)/top/*.sv)))
+ECO_TOP_MACRO_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(ECO_PORT)/final.lef
+ECO_TOP_MACRO_LIBS = $(foreach m,$(TOP_MACROS),$(KIT_LIBS)/$(m).lib) $(ECO_PORT)/final_slow.lib
+ECO_TOP_FAST_MACRO_LIBS = $(foreach m,$(TOP_MACROS),$(KIT_LIBS)/$(m).lib) $(ECO_PORT)/final_fast.lib
+$(ECO_TOP_RTL): $(ECO)/rtl.stamp ;
+
+$(ECO_TOP)/synth.inputs: $(ECO)/rtl.stamp $(ECO_PORT_RTL) $(ECO_TOP_RTL) constraints/dmig_top.sdc $(SYNTH_SCRIPT) FORCE
+	$(call content_stamp,$(SYNTH_VERSION) $(LIB_FILES) $(DONT_USE))
+$(ECO_TOP)/synth.v: $(ECO_TOP)/synth.inputs
+	@echo "eco: dmig_top synthesis"
+	@SYNTH_TOP=dmig_top SYNTH_DIR=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(LIB_FILES)" SYNTH_MACRO_LIBS="$(foreach m,$(TOP_MACROS),$(KIT_LIBS)/$(m).lib)" \
+	TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="dmig_port" SYNTH_PARAMETERS="" \
+	SYNTH_FILES="$(ECO_PORT_RTL) $(ECO_TOP_RTL)" SYNTH_SDC=constraints/dmig_top.sdc SIGNOFF_MODE=func \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(@D)/synth.log
+
+$(eval $(call layout_stages,dmig_top,$(ECO_TOP),constraints/dmig_top.sdc,$(ECO_TOP_MACRO_LEFS),$(ECO_TOP_MACRO_LIBS),$(ECO_PORT_VIEWS),$(PORT)/scan_chains.rpt,$(ECO_TOP_FAST_MACRO_LIBS),$(ECO_PORT)/final.gds))
 
 # flat timing of the top with the changed partition
-$(ECO_TOP)/final.v: $(TOP)/final.v
-	@mkdir -p $(@D)
-	@cp $< $@
-$(ECO_TOP)/final.spef: $(TOP)/final.spef
-	@mkdir -p $(@D)
-	@cp $< $@
+$(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/final.odb ;
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_corner,$(ECO_TOP),$(ECO_PORT),$(mode),$(corner)))))
 ECO_FLAT_CORNER_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(ECO_TOP)/flat_$(mode)_$(corner)_slack.rpt))
-$(ECO_TOP)/flat.inputs: $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_PORT)/final.odb constraints/dmig_top.sdc flow/flat_timing.tcl $(FLOW_COMMON) FORCE
+$(ECO_TOP)/flat.inputs: $(ECO_TOP)/final.odb $(ECO_PORT)/final.odb constraints/dmig_top.sdc flow/flat_timing.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(PNR_VERSION) $(PNR_THREADS) $(LIB_FILES) $(FAST_LIB_FILES))
 $(ECO_TOP)/flat_slack.rpt: $(ECO_TOP)/flat.inputs
 	@echo "eco: flat timing"
@@ -106,7 +115,29 @@ eco: eco-port eco-top
 eco-test: $(ECO)/rtl.stamp
 	@SIM_THREADS=$(CHECK_THREADS) tests/eco/run.sh $(ECO) $(ECO)/tests
 
+# four-state run of the patched RTL
+.PHONY: xcheck-eco
+xcheck-eco: $(ECO)/rtl.stamp
+	@mkdir -p $(ECO)/xcheck
+	@ls $(ECO_RTL)/common/*.sv $(ECO_RTL)/port/*.sv $(ECO_RTL)/top/*.sv sim/macros/*.sv sim/cells/*.sv > $(ECO)/xcheck/files.f
+	@for file in dmig_tb_env dmig_device_memory dmig_ref_model dmig_host_agent dmig_fabric_responder dmig_memory_responder dmig_tb; do \
+	  echo "tb/$$file.sv" >> $(ECO)/xcheck/files.f; \
+	done
+	@tests/xcheck/run.sh $(ECO)/xcheck/files.f
+
 # picture of the changed partition
 $(ECO_PORT)/final.png: $(ECO_PORT)/final.def flow/pictures.py
 	$(PYTHON_EXE) flow/pictures.py $@ $< $(PICTURE_LEFS) $(PORT_MACRO_LEFS)
 eco-pictures: $(ECO_PORT)/final.png
+
+# release 1.0's top after the late change as built at commit 67484ab, the frozen top's routed
+# database with the changed partition's layout merged in; no build or check uses it
+ECO_REASSEMBLED = $(ECO)/dmig_top_reassembled
+$(ECO_REASSEMBLED)/gds.inputs: $(TOP)/final.def $(ECO_PORT)/final.gds $(ECO_PORT)/final.lef flow/gds.py FORCE
+	$(call content_stamp,$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(GDS_FILES))
+$(ECO_REASSEMBLED)/final.gds: $(ECO_REASSEMBLED)/gds.inputs
+	@echo "eco: dmig_top reassembled gds"
+	@$(PYTHON_EXE) flow/gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(ECO_PORT)/final.lef \
+	--gds $(GDS_FILES) --block $(ECO_PORT)/final.gds --allow-empty fakeram $(TOP)/final.def $@ > $(ECO_REASSEMBLED)/gds.log 2>&1 || { tail -20 $(ECO_REASSEMBLED)/gds.log; exit 1; }
+.PHONY: eco-top-reassembled
+eco-top-reassembled: $(ECO_REASSEMBLED)/final.gds

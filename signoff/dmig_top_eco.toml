@@ -3,12 +3,12 @@ design = "designs/dmig_top_eco.json"
 patience = 3
 
 [files]
-synth = "build/dmig_top/synth.v"
-def = "build/dmig_top/final.def"
+synth = "build/eco/dmig_top/synth.v"
+def = "build/eco/dmig_top/final.def"
 gds = "build/eco/dmig_top/final.gds"
 
-# the top is reassembled around the changed partition: its database is the frozen one, so
-# the [frozen] table stands in the partition's configuration
+# the top is laid out again from the patched RTL around the changed partition, so the [frozen]
+# table stands in the partition's configuration alone
 
 [[mode]]
 name = "func"
