@@ -516,6 +516,7 @@ module dmig_tb;
   bit [15:0] parity_seen;
   bit abandoned_sure = 0;
   bit abandoned_maybe = 0;
+  bit [31:0] recovered_status;
 
   // Firmware and tests are static methods, so that they are compiled once.
   // Loops that wait for a clock end on their condition and never by break,
@@ -980,6 +981,7 @@ module dmig_tb;
       reg_read(DONE_COUNT, value, ERROR);
       wait_core_ready();
       reg_read(STATUS, value);
+      recovered_status = value;
       if (abandoned_sure && !value[9])
         report_error("STATUS.ABANDONED is 0 after a core reset during a move");
       if (!abandoned_maybe && value[9])
@@ -2161,6 +2163,11 @@ module dmig_tb;
       if (done_count != 1)
         report_error($sformatf("DONE_COUNT %0d after one move since the APB reset", done_count));
       counter_read_reset();
+      // the frozen RTL fails these, so only the configurations of the patched RTL ask for them
+      if ($test$plusargs("core_reset_races")) begin
+        push_reset_sweep();
+        host_enable_in_sweep();
+      end
       finish_bench();
     endtask
 
@@ -2466,6 +2473,190 @@ module dmig_tb;
           @(posedge clk);
         recover_core();
       end
+    endtask
+
+    // A core reset swept across one push, from 30 ns before the edge that
+    // samples its setup phase to 30 ns after it, in 2.5 ns steps. A push that
+    // ends without pslverr was queued, so the reset must leave
+    // STATUS.ABANDONED set once CORE_READY is back.
+    static task push_reset_sweep();
+      int positions;
+      int refused;
+      int flagged;
+      int lost;
+      settle();
+      positions = 25;
+      watchdog_limit = cycle + positions * 5000;
+      refused = 0;
+      flagged = 0;
+      lost = 0;
+      for (int position = 0; position < positions; position++) begin
+        real offset;
+        int host;
+        int hold;
+        int number;
+        bit error;
+        offset = -30.0 + 2.5 * real'(position);
+        host = position % 4;
+        hold = 16 + position % 9;
+        stage(free_page(), 4'(1 << host), one_hpn(host, private_hpn(host, 12 + position / 4)));
+
+        // The model takes the move ahead of the reset, which abandons it
+        // there, and drops it again on pslverr. The setup phase is sampled
+        // 50 ns after the grid edge.
+        number = model::push_move(staged_src, staged_dst, staged_mask, staged_hpn, cycle);
+        @(posedge pclk);
+        fork
+          begin
+            #(50.0 + offset);
+            core_reset_now(hold);
+          end
+          begin
+            #32.0;
+            reg_write(CMD_PUSH, 32'(staged_mask), EITHER, error);
+          end
+        join
+        if (error)
+          model::cancel_move(number);
+        abandoned_sure = 0;
+        abandoned_maybe = !error;
+        recover_core(50);
+
+        if (error) begin
+          refused++;
+        end else if (recovered_status[9]) begin
+          flagged++;
+        end else begin
+          lost++;
+          report_error($sformatf("push taken without pslverr with a core reset %0.1f ns from its setup edge, and STATUS reads %h after the reset",
+                                 offset, recovered_status));
+        end
+        $display("NOTE push race at %0.1f ns, reset held %0d cycles: %s", offset, hold,
+                 error ? "pslverr" : recovered_status[9] ? "abandoned" : "lost");
+      end
+      $display("NOTE push race sweep: %0d of %0d pushes ended with pslverr, %0d set ABANDONED, %0d were lost",
+               refused, positions, flagged, lost);
+      if (refused == 0 || flagged + lost == 0)
+        report_error("bench: the push race sweep did not give both a refused push and a taken one");
+    endtask
+
+    static task ready_seen(input int edges, output bit [3:0] seen);
+      longint start;
+      start = cycle;
+      seen = '0;
+      while (cycle - start < edges) begin
+        @(posedge clk);
+        for (int port = 0; port < 4; port++)
+          if (hreq_ready[port] === 1'b1)
+            seen[port] = 1;
+      end
+    endtask
+
+    // firmware that sets HOST_EN during the sweep, from the first cycle after release
+    static task early_host_enable(input string cause);
+      bit [31:0] value;
+      bit [3:0] seen;
+      done_count = 0;
+
+      // right after the release and again in mid-sweep
+      for (int round = 0; round < 2; round++) begin
+        while (cycle < core_reset_rise + 1000 * round)
+          @(posedge clk);
+        write_register(CTRL, {30'h0, irq_enabled, 1'b1});
+        reg_read(CTRL, value);
+        if (value != {30'h0, irq_enabled, 1'b0})
+          report_error($sformatf("CTRL reads %h after a write of %h while CORE_READY was 0 after %s", value,
+                                 {30'h0, irq_enabled, 1'b1}, cause));
+      end
+      reg_read(STATUS, value);
+      if (value[0])
+        report_error($sformatf("bench: the sweep after %s ended before the CTRL write was checked", cause));
+
+      wait_core_ready();
+      ready_seen(200, seen);
+      reg_read(STATUS, value);
+      if (value[8])
+        report_error($sformatf("STATUS.HOST_EN_ACTIVE is 1 after %s with HOST_EN written only while CORE_READY was 0", cause));
+      for (int port = 0; port < 4; port++)
+        if (seen[port])
+          report_error($sformatf("hreq%0d_ready rose after %s with HOST_EN written only while CORE_READY was 0", port, cause));
+      reg_read(CTRL, value);
+      if (value[0])
+        report_error($sformatf("CTRL.HOST_EN reads 1 after %s with HOST_EN written only while CORE_READY was 0", cause));
+
+      enable_hosts();
+      ready_seen(300, seen);
+      reg_read(STATUS, value);
+      if (!value[8])
+        report_error($sformatf("STATUS.HOST_EN_ACTIVE is 0 after HOST_EN was written once CORE_READY was 1 after %s", cause));
+      for (int port = 0; port < 4; port++)
+        if (!seen[port])
+          report_error($sformatf("hreq%0d_ready stayed 0 after HOST_EN was written once CORE_READY was 1 after %s", port, cause));
+    endtask
+
+    // A write of HOST_EN = 1 while CORE_READY is 0 after a core reset is
+    // ignored, and the hosts wait for one made once the core is ready. After
+    // an APB reset alone the core keeps running, and such a write is taken.
+    static task host_enable_in_sweep();
+      bit [31:0] value;
+      longint first[4];
+      settle();
+      random_traffic(8, 0, 0, 500);
+
+      // core reset alone
+      core_reset_now(16);
+      early_host_enable("a core reset alone");
+
+      // both resets, as at power-up
+      rst_n = 1'b0;
+      prst_n = 1'b0;
+      core_reset_fall = cycle;
+      host_enable_written = 0;
+      table_answers = table_reads;
+      model::apb_reset();
+      model::core_reset(abandoned_sure, abandoned_maybe);
+      repeat (20) @(posedge pclk);
+      #2.7;
+      prst_n = 1'b1;
+      #1.1;
+      rst_n = 1'b1;
+      core_reset_rise = cycle;
+      write_register(TABLE_BASE, 32'(TABLE_PAGE));
+      early_host_enable("both resets");
+      warm_pages(8);
+
+      // APB reset alone, where the first access still reads CORE_READY 0
+      apb_reset();
+      reg_read(STATUS, value);
+      if (value[0])
+        report_error("bench: the first access after an APB reset read CORE_READY 1, so no write can meet the window");
+      write_register(TABLE_BASE, 32'(TABLE_PAGE));
+      write_register(CTRL, {30'h0, irq_enabled, 1'b1});
+      wait_cycles(300);
+
+      // CTRL is written first here, to land while CORE_READY still reads 0.
+      // The hosts keep to cached pages, so they need no table until
+      // TABLE_BASE is written again.
+      apb_reset();
+      write_register(CTRL, {30'h0, irq_enabled, 1'b1});
+      write_register(TABLE_BASE, 32'(TABLE_PAGE));
+      reg_read(CTRL, value);
+      if (!value[0])
+        report_error("CTRL.HOST_EN reads 0 after a write of 1 in the first access after an APB reset alone");
+      wait_core_ready();
+      wait_cycles(200);
+      for (int port = 0; port < 4; port++)
+        first[port] = transfers[port];
+      wait_cycles(300);
+      reg_read(STATUS, value);
+      if (!value[8])
+        report_error("STATUS.HOST_EN_ACTIVE is 0 after HOST_EN was written in the first access after an APB reset alone");
+      for (int port = 0; port < 4; port++)
+        if (transfers[port] == first[port])
+          report_error($sformatf("port %0d stopped after HOST_EN was written in the first access after an APB reset alone", port));
+      reg_read(CTRL, value);
+      if (!value[0])
+        report_error("CTRL.HOST_EN fell to 0 while the hosts ran after an APB reset alone");
     endtask
 
     // A core reset in a stream of fills. The evicted pages come back from
@@ -2880,7 +3071,7 @@ module dmig_tb;
         "r2_reset_cases": test_r2_reset_cases();
         "xcheck": test_xcheck();
         "fence_parking", "fill_meets_fence", "l2_answer_reuse", "counter_read_reset", "reset_in_fills",
-        "refetch_meets_fence", "long_done_count", "fills_in_one_set": begin
+        "refetch_meets_fence", "long_done_count", "fills_in_one_set", "push_reset_sweep", "host_enable_in_sweep": begin
           start_bench();
           latency_probe();
           case (test)
@@ -2891,6 +3082,8 @@ module dmig_tb;
             "reset_in_fills": reset_in_fills();
             "fills_in_one_set": fills_in_one_set();
             "refetch_meets_fence": refetch_meets_fence();
+            "push_reset_sweep": push_reset_sweep();
+            "host_enable_in_sweep": host_enable_in_sweep();
             default: long_done_count();
           endcase
           finish_bench();
