@@ -86,7 +86,7 @@
       "+test=dr12_unmapped",
       "+test=r2_stale_fill",
       "+test=r2_same_page_miss +ram_single_tag=5a3c +ram_double_tag=3c5a +l2_parity_tag=278b",
-      "+test=r2_reset_cases"
+      "+test=r2_reset_cases +core_reset_races"
     ],
     "timescale": "1ns/1ps"
   },
