@@ -125,10 +125,12 @@ xcheck-eco: $(ECO)/rtl.stamp
 	done
 	@tests/xcheck/run.sh $(ECO)/xcheck/files.f
 
-# picture of the changed partition
+# pictures of the changed partition and the top around it
 $(ECO_PORT)/final.png: $(ECO_PORT)/final.def flow/pictures.py
 	$(PYTHON_EXE) flow/pictures.py $@ $< $(PICTURE_LEFS) $(PORT_MACRO_LEFS)
-eco-pictures: $(ECO_PORT)/final.png
+$(ECO_TOP)/%.png: $(ECO_TOP)/%.def flow/pictures.py
+	$(PYTHON_EXE) flow/pictures.py $@ $< $(PICTURE_LEFS) $(ECO_TOP_MACRO_LEFS)
+eco-pictures: $(ECO_PORT)/final.png $(ECO_TOP)/final.png
 
 # release 1.0's top after the late change as built at commit 67484ab, the frozen top's routed
 # database with the changed partition's layout merged in; no build or check uses it
