@@ -108,13 +108,35 @@ add_cell AND3x1_ASAP7_75t_R eco_fill_stale_and3 [list [lindex $half_nets 0] [lin
 
 # every reader of plan_fill takes the live fill
 # the register's QN holds the complement, so the live complement is QN or stale; the scan chain
-# keeps the register's own output
+# keeps the register's own output, also where a hold buffer of the shift path lies between
+proc scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal]} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![scan_only $load]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 set fill_net [register_output $fill_register]
 set live [new_net eco_plan_fill_live_n]
 set moved {}
 foreach iterm [$fill_net getITerms] {
   if {![$iterm isInputSignal]} continue
-  if {[[$iterm getMTerm] getName] eq "SI"} continue
+  if {[scan_only $iterm]} continue
   lappend moved $iterm
 }
 if {![llength $moved]} {
