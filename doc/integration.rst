@@ -226,9 +226,9 @@ An APB reset alone clears the registers and the command queue, while the
 hosts keep running on the core copies of ``CTRL`` and ``TABLE_BASE``. Moves
 that had been taken by the engine finish, uncounted, and ``CMD_PUSH`` is
 refused until they have. Firmware writes ``TABLE_BASE`` and then ``CTRL``
-with the values in use, since a write of either copies both. It then reads
-the table entries of the moves it had pushed to find which completed, and
-pushes the others again.
+with the values in use, since the next core reset copies both to the core
+domain. It then reads the table entries of the moves it had pushed to find
+which completed, and pushes the others again.
 
 
 Limitations

@@ -429,10 +429,10 @@ bits  field       access  reset  function
 
 A core reset clears ``HOST_EN``. From then until ``STATUS.CORE_READY`` = 1 the
 bit stays 0 and a write of 1 to it is ignored, while ``IRQ_EN`` is written as
-usual. Each write to ``CTRL`` or ``TABLE_BASE`` copies both registers to the
-core domain. ``STATUS.HOST_EN_ACTIVE`` shows the copy in use. While
-``CORE_READY`` = 1, the copy lands, and ``HOST_EN_ACTIVE`` shows it, at most
-8 ``pclk`` cycles after the write ends.
+usual. Each write to ``CTRL`` or ``TABLE_BASE`` copies that register to the
+core domain, and both are copied after a core reset. ``STATUS.HOST_EN_ACTIVE``
+shows the copy in use. While ``CORE_READY`` = 1, the copy lands, and
+``HOST_EN_ACTIVE`` shows it, at most 8 ``pclk`` cycles after the write ends.
 
 STATUS (0x04)
 ~~~~~~~~~~~~~
@@ -822,7 +822,7 @@ A reset on ``prst_n`` with ``rst_n`` high does the following:
 * The error and miss counters keep their values.
 
 Firmware then writes ``TABLE_BASE`` and then ``CTRL`` with the values in use,
-because a write of either copies both to the core domain. It finds out which
+because the next core reset copies both to the core domain. It finds out which
 of its moves completed from the remap table.
 
 Both resets
