@@ -244,6 +244,11 @@ not provoke either on purpose:
   leave with the old device page after the copy, so a write sent then is
   lost.
 
+Releases 1.0 and 1.1 also carry two faults of the register file that releases
+1.0.1 and 1.1.1 remove: a push taken as a core reset arrives can be lost with
+``STATUS.ABANDONED`` = 0, and a write of ``HOST_EN`` = 1 during the sweeps is
+taken and restarts the hosts at ``CORE_READY``.
+
 These weaknesses remain after the late change:
 
 * Misses to different pages of one set that wait together take the same

@@ -443,8 +443,8 @@ Four-way derivative
 ~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 is a derivative with the planned ``REMAP_WAYS`` = 4, which makes
-24 macros. Its RTL is a copy of the frozen RTL with both patches of the late
-change applied and a third patch, ``w4/remap_ways.patch``, which changes only
+24 macros. Its RTL is a copy of the frozen RTL with the patches in ``eco/``
+applied and one more, ``w4/remap_ways.patch``, which changes only
 the default of ``REMAP_WAYS`` in ``dmig_port`` from 3 to 4. The parameter is
 therefore never overridden. Synthesis, the equivalence reference and the
 testbench all read the default of the patched copy, and the files under
@@ -452,7 +452,7 @@ testbench all read the default of the patched copy, and the files under
 and the derivative's design files (``designs/dmig_port_w4.json`` and
 ``designs/dmig_top_w4.json``) list it.
 
-The derivative synthesizes to 16,091 partition cells and 27,574 top cells.
+The derivative synthesizes to 16,091 partition cells and 27,225 top cells.
 Routed, it holds 19,987 cells per partition and 44,363 in the top, taps and
 fill aside, 124,311 in all (``runs/w4.rst``).
 
@@ -715,7 +715,7 @@ registers beside the way macros. When a commit and a fill are planned into one s
 the same set and tag, the fill's write is dropped. The fill still counts as done, so the
 waiting requests replay and hit the mapping that the commit has just written. The fix goes
 in after sign-off as an ECO on the signed-off partition master, keeping its outline and
-pins, and the top is then reassembled and timed flat. The frozen RTL and scripts stay as
+pins, and the top is laid out around it and timed flat. The frozen RTL and scripts stay as
 they are, the RTL change is a patch in ``eco/`` that is applied to a copy, and the ECO has
 its own sign-off configuration with the same limits. The run record lists the instances
 added, removed and resized.
@@ -737,3 +737,16 @@ drives a commit and a fill into one slot for the same page, for another tag, for
 set and for the commit's own way. A third bench sends a request at each offset from three
 cycles before the commit to four after it and checks that every one leaves with the new
 dpn. All three fail on the frozen RTL and pass on the patched copy.
+
+Register-file change
+~~~~~~~~~~~~~~~~~~~~
+
+A third patch in ``eco/`` mends the register file around a core reset. The flag that marks a
+command queued when a flush starts is taken from the push and pop pointers, because the
+flush forces the queue count to 0, so a push taken as a core reset arrives sets
+``ABANDONED``. A write of ``HOST_EN`` = 1 takes effect only while a second synchronizer of
+the core's ready flag, which has no reset, reads 1, so the bit stays 0 from every core reset
+until ``CORE_READY``, and a write made just after an APB reset alone is kept. The change is in
+the top, so the top is laid out again from the patched RTL (release 1.0.1 around the changed
+partition, release 1.1.1 in the derivative's build). ``r2_reset_cases`` checks both with
+``+core_reset_races``, which the frozen RTL fails.
