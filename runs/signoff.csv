@@ -21,7 +21,7 @@ dmig_port_eco,bench_copy_bytes_per_cycle,16
 dmig_port_eco,bench_cycles,10609
 dmig_port_eco,bench_hit_latency_cycles,7
 dmig_port_eco,bench_req_per_cycle,1
-dmig_port_eco,cell_area_um2,3259.5
+dmig_port_eco,cell_area_um2,3259.68
 dmig_port_eco,core_area_um2,11202.1
 dmig_port_eco,die_area_um2,11690.1
 dmig_port_eco,excepted_endpoints,0
@@ -30,9 +30,9 @@ dmig_port_eco,hold_slack_ns,0.013812
 dmig_port_eco,period_ns,1
 dmig_port_eco,power_mw,36.7734
 dmig_port_eco,setup_slack_ns,0.031837
-dmig_port_eco,synth_cells,15532
+dmig_port_eco,synth_cells,15540
 dmig_port_eco,timed_endpoints,20500
-dmig_port_eco,wire_length_um,139411
+dmig_port_eco,wire_length_um,139422
 dmig_port_w4,bench_batch_copy_bytes_per_cycle,11.315
 dmig_port_w4,bench_copy_bytes_per_cycle,16
 dmig_port_w4,bench_cycles,10609
@@ -91,16 +91,16 @@ dmig_top_w4,bench_copy_bytes_per_cycle,16
 dmig_top_w4,bench_cycles,10609
 dmig_top_w4,bench_hit_latency_cycles,7
 dmig_top_w4,bench_req_per_cycle,1
-dmig_top_w4,cell_area_um2,7336.89
+dmig_top_w4,cell_area_um2,7084.45
 dmig_top_w4,core_area_um2,190374
 dmig_top_w4,die_area_um2,192559
-dmig_top_w4,excepted_endpoints,1676
+dmig_top_w4,excepted_endpoints,1680
 dmig_top_w4,exceptions,11
-dmig_top_w4,hold_slack_ns,0.012274
+dmig_top_w4,hold_slack_ns,0.010376
 dmig_top_w4,max_delays_ns,1
 dmig_top_w4,period_ns,1
-dmig_top_w4,power_mw,237.544
-dmig_top_w4,setup_slack_ns,0.015629
-dmig_top_w4,synth_cells,27574
-dmig_top_w4,timed_endpoints,49252
-dmig_top_w4,wire_length_um,503992
+dmig_top_w4,power_mw,236.753
+dmig_top_w4,setup_slack_ns,0.011874
+dmig_top_w4,synth_cells,27217
+dmig_top_w4,timed_endpoints,49326
+dmig_top_w4,wire_length_um,495930
