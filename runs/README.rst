@@ -88,6 +88,14 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 99  top_w4    sign-off, whole +15.6    0    +12.3  n/a          0   n/a      w4.rst
 100 port_w4   release run     +24.0    0    +13.4  n/a          0   n/a      w4.rst
 101 top_w4    release run     +15.6    0    +12.3  n/a          0   n/a      w4.rst
+102 top_w4    final, flat     +13.56   0    +11.67 0            0   n/a      core_reset.rst
+103 top_eco   final, flat     +22.63   0    +12.90 0            0   n/a      core_reset.rst
+104 port_w4   release run     +24.0    0    +13.4  n/a          0   n/a      core_reset.rst
+105 top_w4    sign-off, whole +11.9    0    +10.4  n/a          0   n/a      core_reset.rst
+106 port_eco  ECO, final      +27.73   0    +14.12 0            0   n/a      core_reset.rst
+107 top_eco   final, flat     +11.77   0    +12.48 0            0   n/a      core_reset.rst
+108 port_eco  ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      core_reset.rst
+109 top_eco   sign-off, part  +18.1    0    +12.3  n/a          n/a n/a      core_reset.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
@@ -112,6 +120,13 @@ layout checks alone and was stopped before its last two. Runs 98 and 99 come fro
 from one whole ``make signoff-w4 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 02035f0
 with an empty cache folder, and end in SIGNOFF PASS with every figure equal to the record.
 
+Runs 102 to 109 carry the register-file change (``core_reset.rst``). Runs 102, 103 and 107 are
+the tops laid out again from the patched RTL, 103 around the changed partition before its shift
+path was kept and 107 around the partition of run 106, which keeps it. Runs 105 and 108
+wrote the record (``--record``) and end in SIGNOFF PASS, and run 104 is a release run of the
+unchanged partition in the main build. Run 109 was stopped unfinished at the end of the session,
+after 19 passed checks, so release 1.0.1's top is not signed off.
+
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional
 setup check passed, and shift mode failed as its record says. Hold before the clock tree is
@@ -125,5 +140,6 @@ Pictures
 ``figures/`` holds a picture of each level after placement and after routing, drawn by
 ``make pictures`` (``flow/pictures.py``, KLayout) from ``build/LEVEL/place.def`` and
 ``build/LEVEL/final.def``. Memories are blue, partitions orange, clock cells red and other
-logic grey. The pictures were drawn from the layouts of runs 67 and 70 (commit 28e5103), and
-``dmig_port_eco_final.png`` from the changed partition of run 68 (``make eco-pictures``).
+logic grey. The pictures were drawn from the layouts of runs 67 and 70 (commit 28e5103),
+``dmig_port_eco_final.png`` and ``dmig_top_eco_final.png`` from the changed partition of run
+106 and the top of run 107 (``make eco-pictures``), and the derivative's top from run 102.
