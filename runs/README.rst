@@ -125,7 +125,7 @@ the tops laid out again from the patched RTL, 103 around the changed partition b
 path was kept and 107 around the partition of run 106, which keeps it. Runs 105 and 108
 wrote the record (``--record``) and end in SIGNOFF PASS, and run 104 is a release run of the
 unchanged partition in the main build. Run 109 was stopped unfinished at the end of the session,
-after 19 passed checks, so release 1.0.1's top is not signed off.
+after 23 passed checks, so release 1.0.1's top is not signed off.
 
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional

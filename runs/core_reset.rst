@@ -118,7 +118,7 @@ The verdict lines::
     run 104  SIGNOFF PASS dmig_port_w4: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
     run 105  SIGNOFF PASS dmig_top_w4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     run 108  SIGNOFF PASS dmig_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    run 109  stopped unfinished: 19 passed, 3 not applicable, none failed
+    run 109  stopped unfinished: 23 passed, 3 not applicable, none failed
 
 Run 104 repeated every figure of runs 98 and 100. Run 108 gave the figures of release 1.0's
 changed partition (run 91): setup +31.8 ps, hold +13.8 ps, 37 cells added, none removed or
@@ -131,8 +131,8 @@ Figure (s)               run 101        run 105        run 92         run 109
 ======================== ============== ============== ============== ==============
 setup slack              +15.6 ps       +11.9 ps       +12.4 ps       +18.1 ps (r)
 hold slack               +12.3 ps       +10.4 ps       +12.0 ps       +12.3 ps (r)
-clock insertion          399.2 ps       389.7 ps       383.9 ps       not reached
-clock skew               30.9 ps        37.5 ps        23.5 ps        not reached
+clock insertion          399.2 ps       389.7 ps       383.9 ps       pass (r)
+clock skew               30.9 ps        37.5 ps        23.5 ps        pass (r)
 IR drop                  0.78%          0.78%          0.68%          not reached
 placed cells             44,363         41,143         45,482         46,703 (c)
 synthesized cells        27,574         27,217         27,574         not reached
@@ -141,11 +141,11 @@ lines, branches          99.6%, 98.8%   99.6%, 98.8%   99.6%, 98.8%   pass (r)
 power                    237.5 mW       236.8 mW       205.7 mW       pass (r)
 ======================== ============== ============== ============== ==============
 
-Run 109 was started at 01:49 and stopped at the end of the session, after 19 passed checks
-(lock, size, structure, bench, design, equiv, coverage, rtl, gatesim, mutants, crossings,
-placement, grid, power, electrical, parasitics, slack, corners, macros). Its scheduler had not
-yet started drc, lvs or IR drop, which run 105 had finished in its first 90 minutes, and it
-spent its last hour on one timing audit on one core. (r) marks its figures, read from its
+Run 109 was started at 01:49 and stopped at 04:01, after 23 passed checks (lock, size,
+structure, bench, design, equiv, coverage, rtl, gatesim, mutants, crossings, placement, grid,
+power, electrical, parasitics, slack, corners, macros, exceptions, clocks, constrained, sdc),
+while it computed the IR drop on VDD. Its scheduler had not yet started drc or lvs, which run
+105 had finished in its first 90 minutes, and it spent an hour on one timing audit on one core. (r) marks its figures, read from its
 timing reports (``timing/func/SS/sta.tsv``: worst setup +18.1 ps at SS, worst hold +12.3 ps at
 FF). The placed cells of run 109's top come from ``make check-targets-eco``.
 
