@@ -63,21 +63,23 @@ DRC_SEEDS ?= 41 42 43 44 45 46 47 48
 DRC_DRAW_THREADS ?= 3
 DRC_CONFIG ?= dmig_port
 DRC_RUN_DIR ?= $(BUILD)/signoff/$(DRC_CONFIG)
-DRC_DRAW_DIRS ?= $(DRC_RUN_DIR) $(patsubst %/drc,%,$(wildcard $(BUILD)/drc_draws/s*/drc))
+DRC_DRAWS ?= $(BUILD)/drc_draws
+DRC_DEF ?= $(PORT)/final.def
+DRC_DRAW_DIRS ?= $(DRC_RUN_DIR) $(patsubst %/drc,%,$(wildcard $(DRC_DRAWS)/s*/drc))
 PORT_DRC_COLUMNS = 16
 PORT_DRC_ROWS = 8
 .PHONY: drc-draws drc-windows
 drc-draws:
-	@mkdir -p $(BUILD)/drc_draws
+	@mkdir -p $(DRC_DRAWS)
 	@for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $$seed -j $(DRC_DRAW_THREADS) --out $(BUILD)/drc_draws/s$$seed \
-	    > $(BUILD)/drc_draws/s$$seed.log 2>&1; \
-	  grep -q '^PASS  drc' $(BUILD)/drc_draws/s$$seed.log || { tail -5 $(BUILD)/drc_draws/s$$seed.log; echo "seed $$seed: drc did not pass"; exit 1; }; \
+	  signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $$seed -j $(DRC_DRAW_THREADS) --out $(DRC_DRAWS)/s$$seed \
+	    > $(DRC_DRAWS)/s$$seed.log 2>&1; \
+	  grep -q '^PASS  drc' $(DRC_DRAWS)/s$$seed.log || { tail -5 $(DRC_DRAWS)/s$$seed.log; echo "seed $$seed: drc did not pass"; exit 1; }; \
 	  echo "seed $$seed: drc passed"; \
 	done
-	@$(MAKE) --no-print-directory drc-windows DRC_DRAW_DIRS="$(DRC_RUN_DIR) $(addprefix $(BUILD)/drc_draws/s,$(DRC_SEEDS))"
+	@$(MAKE) --no-print-directory drc-windows DRC_DRAW_DIRS="$(DRC_RUN_DIR) $(addprefix $(DRC_DRAWS)/s,$(DRC_SEEDS))"
 drc-windows:
-	@$(PYTHON_EXE) checks/drc_windows.py $(PORT)/final.def $(PORT_DRC_COLUMNS) $(PORT_DRC_ROWS) $(DRC_DRAW_DIRS)
+	@$(PYTHON_EXE) checks/drc_windows.py $(DRC_DEF) $(PORT_DRC_COLUMNS) $(PORT_DRC_ROWS) $(DRC_DRAW_DIRS)
 
 # bad inputs
 check-cases:

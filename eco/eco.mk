@@ -130,6 +130,14 @@ $(ECO_PORT)/final.png: $(ECO_PORT)/final.def flow/pictures.py
 	$(PYTHON_EXE) flow/pictures.py $@ $< $(PICTURE_LEFS) $(PORT_MACRO_LEFS)
 $(ECO_TOP)/%.png: $(ECO_TOP)/%.def flow/pictures.py
 	$(PYTHON_EXE) flow/pictures.py $@ $< $(PICTURE_LEFS) $(ECO_TOP_MACRO_LEFS)
+# further seeded drc draws of the changed partition, in a folder of their own
+.PHONY: drc-draws-eco drc-windows-eco
+ECO_DRC = DRC_CONFIG=dmig_port_eco DRC_RUN_DIR=$(BUILD)/signoff/dmig_port_eco DRC_DRAWS=$(ECO)/drc_draws DRC_DEF=$(ECO_PORT)/final.def
+drc-draws-eco: $(ECO_PORT)/final.gds
+	@$(MAKE) --no-print-directory drc-draws $(ECO_DRC)
+drc-windows-eco:
+	@$(MAKE) --no-print-directory drc-windows $(ECO_DRC)
+
 eco-pictures: $(ECO_PORT)/final.png $(ECO_TOP)/final.png
 
 # release 1.0's top after the late change as built at commit 67484ab, the frozen top's routed
