@@ -96,6 +96,8 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 107 top_eco   final, flat     +11.77   0    +12.48 0            0   n/a      core_reset.rst
 108 port_eco  ECO sign-off    +31.8    0    +13.8  n/a          0   n/a      core_reset.rst
 109 top_eco   sign-off, part  +18.1    0    +12.3  n/a          n/a n/a      core_reset.rst
+110 port_eco  release run     +31.8    0    +13.8  n/a          0   n/a      core_reset.rst
+111 top_eco   sign-off, whole +18.1    0    +12.3  n/a          0   n/a      core_reset.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
@@ -120,12 +122,12 @@ layout checks alone and was stopped before its last two. Runs 98 and 99 come fro
 from one whole ``make signoff-w4 SIGNOFF_FLAGS=--release`` in a fresh clone of commit 02035f0
 with an empty cache folder, and end in SIGNOFF PASS with every figure equal to the record.
 
-Runs 102 to 109 carry the register-file change (``core_reset.rst``). Runs 102, 103 and 107 are
+Runs 102 to 111 carry the register-file change (``core_reset.rst``). Runs 102, 103 and 107 are
 the tops laid out again from the patched RTL, 103 around the changed partition before its shift
-path was kept and 107 around the partition of run 106, which keeps it. Runs 105 and 108
-wrote the record (``--record``) and end in SIGNOFF PASS, and run 104 is a release run of the
-unchanged partition in the main build. Run 109 was stopped unfinished at the end of the session,
-after 23 passed checks, so release 1.0.1's top is not signed off.
+path was kept and 107 around the partition of run 106, which keeps it. Runs 105, 108 and 111
+wrote the record (``--record``) and end in SIGNOFF PASS, and runs 104 and 110 are release runs
+of the partitions in the main build, which end in SIGNOFF PASS. Run 109 was stopped unfinished
+at the end of a session, after 23 passed checks, and run 111 is the whole run of the same top.
 
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional

@@ -111,7 +111,16 @@ and 105 read the documents before the last corrections of commits 1dafde9 and f7
 design, flow, constraints and bench that all four read are those of commit f73a56a. The project
 keeps one whole sign-off at a time. To land within the session, run 108 was started while run
 105 was in its last timing audit on one core, and run 109 while run 105 computed its IR drop on
-one core; the memory in use stayed under 40 GB.
+one core; the memory in use stayed under 40 GB. Run 109 was stopped unfinished at the end of
+that session.
+
+Runs 110 and 111 were made on 2026-12-24 in the next session, from the same build folder, whose
+layouts ``make eco`` found up to date (no stage rerun). Run 110 repeated release 1.0.1's
+partition under ``--release`` against run 108's record, and run 111 is the whole sign-off of
+release 1.0.1's top, with ``--record``, started after run 110 had ended. Run 111 took 3 h 14 min
+with no other whole sign-off run beside it: eight seeded drc draws of the partition (3
+threads, ``make drc-draws-eco``) ran beside it for two hours, and the CI check of a fresh clone
+for its last half hour. For most of its third hour it ran on one core.
 
 The verdict lines::
 
@@ -119,47 +128,90 @@ The verdict lines::
     run 105  SIGNOFF PASS dmig_top_w4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
     run 108  SIGNOFF PASS dmig_port_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     run 109  stopped unfinished: 23 passed, 3 not applicable, none failed
+    run 110  SIGNOFF PASS dmig_port_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    run 111  SIGNOFF PASS dmig_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Run 104 repeated every figure of runs 98 and 100. Run 108 gave the figures of release 1.0's
 changed partition (run 91): setup +31.8 ps, hold +13.8 ps, 37 cells added, none removed or
 moved, control mutants 90%. Its reference synthesis of the patched partition, which only the
 equivalence check reads, has 15,540 cells where the record had 15,532, from the same RTL.
+Run 110 repeated run 108's figures and passed the record's comparison. Run 111 repeated the
+timing figures that run 109 had read before it was stopped (+18.1 and +12.3 ps).
 
 ======================== ============== ============== ============== ==============
-Figure (s)               run 101        run 105        run 92         run 109
+Figure (s)               run 101        run 105        run 92         run 111
                          top_w4, 1.1    top_w4, 1.1.1  top_eco, 1.0   top_eco, 1.0.1
 ======================== ============== ============== ============== ==============
-setup slack              +15.6 ps       +11.9 ps       +12.4 ps       +18.1 ps (r)
-hold slack               +12.3 ps       +10.4 ps       +12.0 ps       +12.3 ps (r)
-clock insertion          399.2 ps       389.7 ps       383.9 ps       pass (r)
-clock skew               30.9 ps        37.5 ps        23.5 ps        pass (r)
-IR drop                  0.78%          0.78%          0.68%          not reached
-placed cells             44,363         41,143         45,482         46,703 (c)
-synthesized cells        27,574         27,217         27,574         not reached
-mutants, control         100%, 95%      100%, 95%      100%, 95%      pass (r)
-lines, branches          99.6%, 98.8%   99.6%, 98.8%   99.6%, 98.8%   pass (r)
-power                    237.5 mW       236.8 mW       205.7 mW       pass (r)
+setup slack              +15.6 ps       +11.9 ps       +12.4 ps       +18.1 ps
+hold slack               +12.3 ps       +10.4 ps       +12.0 ps       +12.3 ps
+clock insertion          399.2 ps       389.7 ps       383.9 ps       380.0 ps
+clock skew               30.9 ps        37.5 ps        23.5 ps        25.4 ps
+IR drop                  0.78%          0.78%          0.68%          0.68%
+placed cells             44,363         41,143         45,482         46,703
+synthesized cells        27,574         27,217         27,574         27,217
+mutants, control         100%, 95%      100%, 95%      100%, 95%      100%, 95%
+lines, branches          99.6%, 98.8%   99.6%, 98.8%   99.6%, 98.8%   99.6%, 98.8%
+power                    237.5 mW       236.8 mW       205.7 mW       205.8 mW
 ======================== ============== ============== ============== ==============
 
-Run 109 was started at 01:49 and stopped at 04:01, after 23 passed checks (lock, size,
-structure, bench, design, equiv, coverage, rtl, gatesim, mutants, crossings, placement, grid,
-power, electrical, parasitics, slack, corners, macros, exceptions, clocks, constrained, sdc),
-while it computed the IR drop on VDD. Its scheduler had not yet started drc or lvs, which run
-105 had finished in its first 90 minutes, and it spent an hour on one timing audit on one core. (r) marks its figures, read from its
-timing reports (``timing/func/SS/sta.tsv``: worst setup +18.1 ps at SS, worst hold +12.3 ps at
-FF). The placed cells of run 109's top come from ``make check-targets-eco``.
+Run 111's check lines, in the order that they ended (seconds from its start)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 172 s
+    PASS  structure    7 of 7 items passed, 177 s
+    PASS  bench        16 of 16 items passed, 232 s
+    PASS  design       14 of 14 items passed, 261 s
+    PASS  equiv        6 of 6 items passed, 274 s
+    PASS  coverage     3 of 3 items passed, 279 s
+    PASS  rtl          6 of 6 items passed, 292 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  gatesim      24 of 24 items passed, 667 s
+    PASS  mutants      2 of 2 items passed, 901 s
+    PASS  placement    4 of 4 items passed, 1166 s
+    PASS  grid         7 of 7 items passed, 3348 s
+    PASS  power        4 of 4 items passed, 4246 s
+    PASS  crossings    12 of 12 items passed, 4305 s
+    PASS  lvs          7 of 7 items passed, 5977 s
+    PASS  electrical   13 of 13 items passed, 6374 s
+    PASS  parasitics   3 of 3 items passed, 6378 s
+    PASS  slack        42 of 42 items passed, 6382 s
+    PASS  corners      11 of 11 items passed, 6383 s
+    PASS  drc          3 of 3 items passed, 7171 s
+    PASS  ir           2 of 2 items passed, 9198 s
+    PASS  exceptions   3 of 3 items passed, 10185 s
+    PASS  clocks       16 of 16 items passed, 10186 s
+    PASS  constrained  19 of 19 items passed, 10186 s
+    PASS  sdc          23 of 23 items passed, 10188 s
+    PASS  macros       15 of 15 items passed, 10555 s
+    PASS  routing      6 of 6 items passed, 11663 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dmig_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The one control survivor of each top is mutant 94, the reset of the second level's
-``s2_valid``, as before. The drc deck drew 401 of the derivative top's 2,002 windows in run 105;
-that layout has had no other draw, and release 1.0.1's top none.
+``s2_valid``, as before.
+
+The drc deck samples its windows. It drew 401 of the derivative top's 2,002 windows in run 105
+and 346 of release 1.0.1's top's 1,728 in run 111, and neither layout has had another draw.
+Release 1.0.1's partition had 36 of its 128 windows drawn in run 108; run 110 drew the same
+36. Eight further draws (``make drc-draws-eco``, seeds 41 to 48, each a ``signoff run --only
+drc`` in a folder of its own) all passed, and with run 110 they have checked 81 of the 128
+windows. The 47 windows never drawn hold 490 logic cells. ``checks/drc_windows.py`` could not
+place 3 of run 111's windows on the top's grid (no supply strap across them), so the top's
+windows are counted only as the deck reports them.
 
 Checks
 ------
 
 ``make check-targets-w4`` passed 14 of 14 (insertion 440.2 ps and skew 43.0 ps flat, SLVT share
 4.11% at the top, IR drop summed 1.239% on VDD and 1.312% on VSS). ``make check-targets-eco``
-passed 12 of 13 (insertion 420.7 ps and skew 40.8 ps flat, SLVT share 5.99% at the top, outline
-3.00:1, channels 10.368 um) and failed the IR drop, which reads run 109's report. The scan shift passed through both chains of each partition and the ten of each
+passed 14 of 14 after run 111 (insertion 420.7 ps and skew 40.8 ps flat, SLVT share 5.99% at
+the top, outline 3.00:1, channels 10.368 um, IR drop summed 1.027% on VDD and 1.052% on VSS).
+Before run 111 it had failed the IR drop, which reads the top's report. The scan shift passed through both chains of each partition and the ten of each
 top (``check-scan-w4``, ``check-scan-top-eco``), and the four-state runs of both patched copies
 found no unknown control output (8,889 and 8,929 cycles). ``make eco-test`` passed its three
 benches on the patched copy, and each failed on the frozen RTL as it must.
@@ -172,7 +224,8 @@ after the late change and of the derivative were written again for the new layou
 Not done
 --------
 
-Release 1.0.1's top has no whole sign-off run, so release 1.0.1 is not signed off. No run under
-``--release`` and no fresh-clone build was made of the changed levels. The new
-layouts have one drc draw each. The APB-reset-alone check passes on the frozen RTL too, and a
-true power-up in mid-run was not simulated.
+Both releases are signed off: release 1.1.1 by runs 104 and 105 and release 1.0.1 by runs 110
+and 111. The two tops' runs (105, 111) wrote the record and have not been repeated under
+``--release``, and no fresh-clone build with an empty cache folder was made of the changed
+levels. Each top's layout has one drc draw. The APB-reset-alone check passes on the frozen RTL
+too, and a true power-up in mid-run was not simulated.

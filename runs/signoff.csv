@@ -73,19 +73,19 @@ dmig_top_eco,bench_copy_bytes_per_cycle,16
 dmig_top_eco,bench_cycles,10609
 dmig_top_eco,bench_hit_latency_cycles,7
 dmig_top_eco,bench_req_per_cycle,1
-dmig_top_eco,cell_area_um2,7351.03
+dmig_top_eco,cell_area_um2,7510.7
 dmig_top_eco,core_area_um2,170285
 dmig_top_eco,die_area_um2,172351
-dmig_top_eco,excepted_endpoints,1676
+dmig_top_eco,excepted_endpoints,1680
 dmig_top_eco,exceptions,11
-dmig_top_eco,hold_slack_ns,0.010449
+dmig_top_eco,hold_slack_ns,0.012318
 dmig_top_eco,max_delays_ns,1
 dmig_top_eco,period_ns,1
-dmig_top_eco,power_mw,205.904
-dmig_top_eco,setup_slack_ns,0.025461
-dmig_top_eco,synth_cells,27574
-dmig_top_eco,timed_endpoints,49332
-dmig_top_eco,wire_length_um,485395
+dmig_top_eco,power_mw,205.751
+dmig_top_eco,setup_slack_ns,0.018142
+dmig_top_eco,synth_cells,27217
+dmig_top_eco,timed_endpoints,49314
+dmig_top_eco,wire_length_um,485046
 dmig_top_w4,bench_batch_copy_bytes_per_cycle,11.315
 dmig_top_w4,bench_copy_bytes_per_cycle,16
 dmig_top_w4,bench_cycles,10609
