@@ -202,7 +202,10 @@ Release 1.0.1's partition had 36 of its 128 windows drawn in run 108; run 110 dr
 drc`` in a folder of its own) all passed, and with run 110 they have checked 81 of the 128
 windows. The 47 windows never drawn hold 490 logic cells. ``checks/drc_windows.py`` could not
 place 3 of run 111's windows on the top's grid (no supply strap across them), so the top's
-windows are counted only as the deck reports them.
+windows are counted only as the deck reports them. A further draw of release 1.0.1's top (seed 41, 6
+threads, ``make drc-draws`` with the top's configuration) was stopped after 60 of its windows
+in 25 minutes, since at that rate it would not have ended within the session; it gave no
+verdict and is not counted.
 
 Checks
 ------
@@ -215,6 +218,10 @@ Before run 111 it had failed the IR drop, which reads the top's report. The scan
 top (``check-scan-w4``, ``check-scan-top-eco``), and the four-state runs of both patched copies
 found no unknown control output (8,889 and 8,929 cycles). ``make eco-test`` passed its three
 benches on the patched copy, and each failed on the frozen RTL as it must.
+
+``.ci/run`` on fresh clones of commits ca7f9aa and d86b41b, with an empty HOME and the cache
+folder empty, passed 16 of 16 steps (1,553 s of steps for d86b41b, with the top's stopped drc draw
+beside it for its first 25 minutes).
 
 The hand-off set before the late change, rebuilt on this machine, equals
 ``runs/handoff_before.txt`` but for the two GDS checksums, which carry build dates. The sets
