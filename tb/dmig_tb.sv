@@ -1499,6 +1499,7 @@ module dmig_tb;
       if (drain_checks == 0)
         report_error("no copy started, drain not checked");
       reset_in_fills();
+      sweep_every_set();
       finish_bench();
     endtask
 
@@ -2708,6 +2709,49 @@ module dmig_tb;
       wait_idle();
     endtask
 
+    // A core reset with a page of the test cached in every set of every
+    // port. Firmware then gives each page a new entry, so a set that the
+    // sweep left out sends its page with the old dpn and counts no miss.
+    static task sweep_every_set();
+      bit [31:0] first [4];
+      bit [31:0] misses [4];
+      settle();
+      for (int port = 0; port < 4; port++)
+        for (int set = 0; set < 256; set++)
+          map_extra(port, {16'h7d01, 8'(set)});
+      for (int set = 0; set < 256; set++)
+        for (int port = 0; port < 4; port++)
+          host_send(port, {16'h7d01, 8'(set)}, 12'h0, 4'd2, 8'h00);
+      wait_idle();
+
+      // the case: every page still hits before the reset
+      read_misses(first);
+      for (int set = 0; set < 256; set++)
+        for (int port = 0; port < 4; port++)
+          host_send(port, {16'h7d01, 8'(set)}, 12'h4, 4'd2, 8'h00);
+      wait_idle();
+      read_misses(misses);
+      for (int port = 0; port < 4; port++)
+        if (misses[port] != first[port])
+          report_error($sformatf("port %0d missed %0d of the 256 pages that it had just cached", port,
+                                 misses[port] - first[port]));
+
+      core_reset();
+      for (int port = 0; port < 4; port++)
+        for (int set = 0; set < 256; set++)
+          remap_page(port, {16'h7d01, 8'(set)});
+      recover_core();
+      for (int set = 0; set < 256; set++)
+        for (int port = 0; port < 4; port++)
+          host_send(port, {16'h7d01, 8'(set)}, 12'h8, 4'd2, 8'h00);
+      wait_idle();
+      read_misses(misses);
+      for (int port = 0; port < 4; port++)
+        if (misses[port] != 256)
+          report_error($sformatf("PORT%0d_MISS reads %0d after the first request to one page of each of its 256 sets since the core reset",
+                                 port, misses[port]));
+    endtask
+
     // DONE_COUNT crosses as a Gray count, whose bit 9 first changes at 512
     // moves. Two hosts move one page each back and forth, so that the moves
     // overlap in pairs and only the source and destination are written
@@ -3071,7 +3115,7 @@ module dmig_tb;
         "r2_reset_cases": test_r2_reset_cases();
         "xcheck": test_xcheck();
         "fence_parking", "fill_meets_fence", "l2_answer_reuse", "counter_read_reset", "reset_in_fills",
-        "refetch_meets_fence", "long_done_count", "fills_in_one_set", "push_reset_sweep", "host_enable_in_sweep": begin
+        "sweep_every_set", "refetch_meets_fence", "long_done_count", "fills_in_one_set", "push_reset_sweep", "host_enable_in_sweep": begin
           start_bench();
           latency_probe();
           case (test)
@@ -3080,6 +3124,7 @@ module dmig_tb;
             "l2_answer_reuse": l2_answer_reuse();
             "counter_read_reset": counter_read_reset();
             "reset_in_fills": reset_in_fills();
+            "sweep_every_set": sweep_every_set();
             "fills_in_one_set": fills_in_one_set();
             "refetch_meets_fence": refetch_meets_fence();
             "push_reset_sweep": push_reset_sweep();
