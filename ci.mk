@@ -16,7 +16,7 @@ CI_TOP_EARLY ?= $(TOP)/synth.v
 CI_XCHECK ?= required
 
 CI_STEPS = tools function-port function-top function-port-w4 function-top-w4 flow-port flow-top early-port early-top equiv-port \
-  floorplan-port floorplan-top floorplan-cases xcheck eco bench-extra
+  floorplan-port floorplan-top floorplan-cases xcheck eco bench-extra faults
 CI_SETTINGS = SYNTH_THREADS=$(CI_THREADS) PNR_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 
 # every step runs in order and the first failure stops the rest, unless make is given -k
@@ -151,3 +151,10 @@ bench-extra:
 	  echo "bench-extra: the tests fail on the miss queue without its pointer reset, as they must"; \
 	fi
 ci-bench-extra: bench-extra
+
+# one-line faults of the RTL (tests/cases/faults): the test named in each must pass on
+# the RTL and fail on the faulty copy with its own error line
+.PHONY: faults ci-faults
+faults:
+	@tests/faults/run.sh $(BUILD)/faults
+ci-faults: faults
