@@ -98,6 +98,7 @@ Run Level     Stage reached   WNS (ps) TNS  Hold   GR overflow  DRC Area um2 Rec
 109 top_eco   sign-off, part  +18.1    0    +12.3  n/a          n/a n/a      core_reset.rst
 110 port_eco  release run     +31.8    0    +13.8  n/a          0   n/a      core_reset.rst
 111 top_eco   sign-off, whole +18.1    0    +12.3  n/a          0   n/a      core_reset.rst
+112 top_eco   final, flat     +7.51    0    +13.07 8 tracks     0   n/a      sweep_fault.rst
 === ========= =============== ======== ==== ====== ============ === ======== ================
 
 From run 53 on, every run was made in the main build with 8 layout threads. In the sign-off
@@ -128,6 +129,11 @@ path was kept and 107 around the partition of run 106, which keeps it. Runs 105,
 wrote the record (``--record``) and end in SIGNOFF PASS, and runs 104 and 110 are release runs
 of the partitions in the main build, which end in SIGNOFF PASS. Run 109 was stopped unfinished
 at the end of a session, after 23 passed checks, and run 111 is the whole run of the same top.
+
+Run 112 is release 1.0.1's top rebuilt by ``make eco-top`` from the committed files on a new
+machine with an empty cache folder (commit 439cee0). It differs from run 107, and a second
+build gave the same files (``sweep_fault.rst``). Its GR column is the global router's last
+count, which detailed routing cleared.
 
 Runs 41 to 52 were made in a side build (``make BUILD=build/next``) with 4 layout threads, and
 their layouts are not the ones in ``build/``. In run 39, "pass (f)" means that every functional
