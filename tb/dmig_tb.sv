@@ -2709,47 +2709,83 @@ module dmig_tb;
       wait_idle();
     endtask
 
-    // A core reset with a page of the test cached in every set of every
-    // port. Firmware then gives each page a new entry, so a set that the
-    // sweep left out sends its page with the old dpn and counts no miss.
+    // Pages of the core-reset sweep test. Page i of 2048 is at port i / 512,
+    // with hpn 0x7d0000 + i. Each port set (hpn[7:0]) of each port holds two
+    // of them, and the second-level sets, i ^ 0x7a0, take every value once.
+    static function int sweep_port(int index);
+      return index / 512;
+    endfunction
+
+    static function bit [23:0] sweep_hpn(int index);
+      return 24'h7d0000 + 24'(index);
+    endfunction
+
+    // Page order of one round of the sweep test: the ports take turns, and
+    // round r asks for the pages with hpn bit 8 = r, one in each port set.
+    static function int sweep_page(int round, int step);
+      return (step % 4) * 512 + round * 256 + step / 4;
+    endfunction
+
+    // A core reset with pages of the test cached in every set of every
+    // port and in every set of the second level. Firmware then gives each
+    // page a new entry, so a set that a sweep left out sends its page with
+    // the old dpn, counts no port miss or reads no table line.
     static task sweep_every_set();
       bit [31:0] first [4];
       bit [31:0] misses [4];
+      int reads;
       settle();
-      for (int port = 0; port < 4; port++)
-        for (int set = 0; set < 256; set++)
-          map_extra(port, {16'h7d01, 8'(set)});
-      for (int set = 0; set < 256; set++)
-        for (int port = 0; port < 4; port++)
-          host_send(port, {16'h7d01, 8'(set)}, 12'h0, 4'd2, 8'h00);
-      wait_idle();
+      if (watchdog_limit < cycle + 100000)
+        watchdog_limit = cycle + 100000;
+      for (int index = 0; index < 2048; index++)
+        map_extra(sweep_port(index), sweep_hpn(index));
 
-      // the case: every page still hits before the reset
+      // the case: every page is read from the table once, the pages of the
+      // last round still hit at their ports, and no page is read again
+      reads = table_reads;
+      for (int round = 0; round < 2; round++) begin
+        for (int step = 0; step < 1024; step++)
+          host_send(sweep_port(sweep_page(round, step)), sweep_hpn(sweep_page(round, step)), 12'h0, 4'd2, 8'h00);
+        wait_idle();
+      end
+      if (table_reads - reads != 2048)
+        report_error($sformatf("%0d table reads for the first request to each of the 2048 new pages of the sweep test",
+                               table_reads - reads));
+      reads = table_reads;
       read_misses(first);
-      for (int set = 0; set < 256; set++)
-        for (int port = 0; port < 4; port++)
-          host_send(port, {16'h7d01, 8'(set)}, 12'h4, 4'd2, 8'h00);
+      for (int step = 0; step < 1024; step++)
+        host_send(sweep_port(sweep_page(1, step)), sweep_hpn(sweep_page(1, step)), 12'h4, 4'd2, 8'h00);
       wait_idle();
       read_misses(misses);
       for (int port = 0; port < 4; port++)
         if (misses[port] != first[port])
-          report_error($sformatf("port %0d missed %0d of the 256 pages that it had just cached", port,
+          report_error($sformatf("port %0d missed %0d of the 256 pages that it had just cached, one in each set", port,
                                  misses[port] - first[port]));
+      for (int step = 0; step < 1024; step++)
+        host_send(sweep_port(sweep_page(0, step)), sweep_hpn(sweep_page(0, step)), 12'h4, 4'd2, 8'h00);
+      wait_idle();
+      if (table_reads != reads)
+        report_error($sformatf("%0d table reads for pages that the remap caches and the second level had just cached",
+                               table_reads - reads));
 
       core_reset();
-      for (int port = 0; port < 4; port++)
-        for (int set = 0; set < 256; set++)
-          remap_page(port, {16'h7d01, 8'(set)});
+      for (int index = 0; index < 2048; index++)
+        remap_page(sweep_port(index), sweep_hpn(index));
       recover_core();
-      for (int set = 0; set < 256; set++)
-        for (int port = 0; port < 4; port++)
-          host_send(port, {16'h7d01, 8'(set)}, 12'h8, 4'd2, 8'h00);
-      wait_idle();
+      reads = table_reads;
+      for (int round = 0; round < 2; round++) begin
+        for (int step = 0; step < 1024; step++)
+          host_send(sweep_port(sweep_page(round, step)), sweep_hpn(sweep_page(round, step)), 12'h8, 4'd2, 8'h00);
+        wait_idle();
+      end
       read_misses(misses);
       for (int port = 0; port < 4; port++)
-        if (misses[port] != 256)
-          report_error($sformatf("PORT%0d_MISS reads %0d after the first request to one page of each of its 256 sets since the core reset",
+        if (misses[port] != 512)
+          report_error($sformatf("PORT%0d_MISS reads %0d, not 512, after the first request to each of its 512 pages since the core reset",
                                  port, misses[port]));
+      if (table_reads - reads != 2048)
+        report_error($sformatf("%0d table reads, not 2048, for the first request to each page since the core reset, one page in each second-level set",
+                               table_reads - reads));
     endtask
 
     // DONE_COUNT crosses as a Gray count, whose bit 9 first changes at 512
