@@ -22,6 +22,9 @@ invalid entry.
 Test
 ----
 
+This section and the runs below describe the test as commit 814bc9d wrote it. Commit 0303ecd
+widened it to the second level's sets (``l2_sweep_fault.rst``).
+
 ``sweep_every_set`` (``tb/dmig_tb.sv``) runs at the end of ``dr2_drain_epoch``, after
 ``reset_in_fills``:
 
